@@ -1,0 +1,29 @@
+# Rakvere-FROCT partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.027]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 2.5
+fakeram7_64x28 = 0.4
