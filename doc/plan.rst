@@ -1,0 +1,365 @@
+Rakvere-FROCT plan
+==================
+
+Rakvere-FROCT is the full-range complex OCT engine of a swept-source imaging
+processor. It filters one lateral sideband of every spectral row of a frame,
+so that the mirror image of each reflector is removed, corrects dispersion,
+and transforms every sweep along depth with a 512-point FFT. It is built in
+ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C) as eight
+instances of one hardened partition ``froct_part`` and the top logic
+``froct``. What is seen at the ports and registers is specified in
+``interface.rst``. This document gives the structure, the schedule, the
+sizes and the reasons for them.
+
+The 512-point depth transform is split as in "An ultra-long FFT
+architecture implemented in a reconfigurable application specified
+processor" (section 2.2): each partition runs a 64-point transform over the
+spectral samples k = 8 m + p that it owns and multiplies the result by
+W512^(p q), and the top completes the transform with an 8-point combine
+across the partitions. The transform engine follows the radix-4 pipeline
+stages of "Fully Systolic FFT Architecture for Giga-sample Applications"
+(sections 2.1 and 3.1), with a radix-2 stage in front for 128 points.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+     - planned cells
+   * - top
+     - ``froct``
+     - 1
+     - none of its own
+     - 12,000
+   * - partition
+     - ``froct_part``
+     - 8 (``u_part0`` to ``u_part7``)
+     - 16 ``fakeram_256x128``, 1 ``fakeram7_64x28``
+     - 26,000
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``ct_ctrl``
+     - takes the partition's sample every fourth cycle, read-modify-writes
+       it into the corner-turn buffer, reads rows back for the lateral
+       transforms, writes back the masked half-spectrum and serves it to the
+       inverse transform
+   * - ``xf_engine``
+     - pipelined FFT, ``LANES`` samples a step (1, 2 or 4), natural order
+       in, digit-reversed order out, forward or inverse, 128 or 64 points
+   * - ``sideband``
+     - sideband mask around the carrier and the carrier moments
+   * - ``disp_mul``
+     - multiplies each inverse result by its row's phasor and writes it to
+       the working memory
+   * - ``wm_ctrl``
+     - reads the working memory by column for the depth transform
+   * - ``twiddle``
+     - multiplies each depth result by W512^(p q)
+   * - ``part_seq``
+     - frame sequencer: phases, engine steps and clock-gate enables
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``smp_in``
+     - west input registers, frame and sweep counters, mark checks, and the
+       broadcast pipeline to the partitions
+   * - ``carrier_merge``
+     - sums the partitions' moments, divides, and sends the next carrier
+   * - ``depth_combine``
+     - 8-point combine across the partitions
+   * - ``vol_out``
+     - east output registers and window marks
+   * - ``ring_station``
+     - register ring station on ``ring_clk``, with the read mirror and the
+       write FIFO into the core domain
+   * - ``regs``
+     - core registers and the table write path to the partitions
+
+Frame schedule
+--------------
+
+Let T = 32,768 cycles. A frame holds 128 x 512 samples and arrives at two
+samples a cycle, so one frame a T is the required throughput. Each
+partition receives one sample every four cycles. Times below are counted
+from the frame mark at the partition pins, which is 4 cycles after the west
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles from the mark
+     - work
+     - memory
+   * - capture
+     - 0 to T - 1
+     - 8,192 samples, one read-modify-write each
+     - corner-turn buffer f mod 2
+   * - lateral
+     - T + 16 onwards, 64 rows
+     - forward 128, mask and moments, inverse 128, dispersion
+     - reads corner turn, writes working memory
+   * - moments
+     - 51,200
+     - three beats to the top
+     - none
+   * - depth
+     - window minus the engine lead
+     - 128 sweeps of 64 points, twiddle
+     - reads working memory by column
+   * - window
+     - 53,228 to 61,419
+     - one depth result a cycle to the top
+     - none
+
+The engine steps once a cycle for the forward transforms and once every
+``LANES`` cycles for the inverse and depth transforms, because those read
+one value a cycle from a single memory bank. A row therefore costs 128 /
+``LANES`` + 128 cycles, and the lateral phase takes 64 rows of that plus the
+engine's latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - lateral phase
+     - ends near
+     - margin to the moments
+   * - 1
+     - 16,384 cycles
+     - 49,300
+     - about 1,900 cycles
+   * - 2
+     - 12,288 cycles
+     - 45,200
+     - about 6,000 cycles
+   * - 4
+     - 10,240 cycles
+     - 43,200
+     - about 8,000 cycles
+
+The working memory is written in the lateral phase of frame f and read in
+its depth phase, which ends at 61,420. Frame f + 1 starts writing it at the
+earliest at 2 T + 16 = 65,552, so 4,100 cycles separate the two. The
+corner-turn buffer of frame f is read in its lateral phase, which ends
+before 2 T, when frame f + 2 starts capturing into the same buffer. At most
+two frames are in flight in a partition.
+
+The latency D = 53,248 from the west pins to the east pins is the sum of the
+4 broadcast stages, the partition's 53,228 cycles and 16 return and combine
+stages. It does not depend on ``LANES`` or on the carrier, so every frame
+has the same latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organisation
+     - accesses a frame
+   * - corner turn
+     - 8 x ``fakeram_256x128``
+     - 2 buffers x 4 banks, bank = row mod 4; a word holds 8 samples of one
+       row from 8 consecutive sweeps
+     - capture 16,384; lateral 6,144
+   * - working
+     - 8 x ``fakeram_256x128``
+     - bank = row mod 8; a word holds 4 complex values of one row
+     - lateral 2,048 writes; depth 8,192 reads
+   * - dispersion
+     - 1 x ``fakeram7_64x28``
+     - entry = local row
+     - 64 reads; writes from the ring
+
+The macros have no write mask. Capture therefore reads each word before
+writing one sample into it. The lateral forward transform of row m reads
+its 16 words. The masked half-spectrum of row m is written back into the
+same 16 words, which are free once read, as whole words in the order in
+which the engine delivers it. In that order each group of four positions
+carries bins 32 apart, of which two lie in the 64-bin window, so two groups
+fill one word. Bins that the filter removes inside the window are stored as
+zeros. The inverse transform then reads one value a cycle in natural bin
+order and is fed zeros for the bins outside the window. A row costs 16
+reads, 16 write-backs and 64 single-value reads. The engine works on row
+m + 1's forward transform while row m is written back, and then on row m's
+inverse, so in any cycle the accesses fall on rows m, m + 1 and m + 2 at
+most, which lie in different banks because the bank is the row modulo 4.
+
+A working-memory read goes from a registered address through the macro,
+the eight-way bank select and the four-way lane select into a register in
+one cycle. At SS the macro's 218 ps access, raised by the 10% derate that a
+typical-only view takes, leaves 888.8 - 27 - 240 = 622 ps for the select,
+the wires and the register's setup.
+
+Fixed point
+-----------
+
+Samples, stored spectra and depth data are 16-bit two's complement values.
+The forward lateral transform scales by 1/128 in its stages, so a full-scale
+real tone of amplitude A gives bins of A/2 and never overflows. The inverse
+is unscaled, so that the 64 kept bins return the row's analytic signal at
+its original amplitude; its stages saturate, which only a row of several
+full-scale components can reach. The depth transform scales by 1/64 and the
+combine by 1/8, so a depth tone of amplitude A gives a bin of amplitude A.
+Every shift rounds half up and every result saturates. The exact rules are
+in ``interface.rst``.
+
+Carrier tracking
+----------------
+
+The lateral modulation of the scan moves the positive-depth content to
+lateral bins around the carrier c. Each partition adds the energy of bins 1
+to 63 of every row into two moments, which give the spectral centroid.
+After the lateral phase the partitions send their moments, the top divides
+the sums, and the result is the carrier of the next frame. Because the
+estimate always lies in 1 to 63, the 64-bin window [c - 32, c + 31] can
+reach into bin 0 or the negative half, and the filter removes those bins
+explicitly.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - held
+   * - ``func``
+     - 888.8 ps
+     - 10 ns, asynchronous to ``clk``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Setup uncertainty is 27 ps and hold uncertainty 10 ps on every clock, with
+5% derates on cells and nets. Registers have synchronous resets, so every
+flop has a scan twin. The two reset synchronizers are the only registers
+with an asynchronous clear. The partitions take their reset from the top's
+synchronized core reset through the same four stages as the data.
+
+The clock enters at the middle of the south edge, climbs the central
+channel and runs east and west along the spine, with a tap at each
+partition's clock pin. The partitions' insertion delay is balanced by the
+top's tree so that the registered paths between the levels meet setup and
+hold. The ``smp_in`` and ``vol_out`` registers hang on ungated branches.
+Port budgets count from the mean clock arrival at the port registers.
+
+The clock domains meet only in the ring station. Writes cross from
+``ring_clk`` to ``clk`` through a FIFO with Gray pointers, and reads are
+served from a mirror that a request-acknowledge handshake refreshes. Both
+directions pass two-stage synchronizers. Each domain's reset is latched as
+a request and held until the other domain acknowledges it, so that both
+FIFO pointers are zero before either side runs again.
+
+Clock gates (``clock_gate`` on ``ICGx1_ASAP7_75t_R``, test enable on
+``scan_en``) stop the engine when it does not step, the memory interfaces
+when they are idle, and the combine outside the windows. Full scan uses
+eight chains in each partition and eight in the top, the last of them for
+the ``ring_clk`` registers.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every path between the top and a partition starts and ends at a register,
+one at each level. The partition's input and output budgets are 300 ps each
+against its own mean clock arrival. A 300 ps share is the top register's
+clock-to-output, the wire from the spine to the partition pin and the
+skew between the two trees, and the partition keeps 888.8 - 27 - 300 =
+562 ps for its side, which holds a register and a short wire.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - partition macro area
+     - 16 x 16.72 x 84 + 14.63 x 6
+     - 22,560 um2
+   * - partition standard cells
+     - 26,000 cells at about 0.13 um2
+     - about 3,400 um2
+   * - partition core at 46%
+     - (22,560 + 3,400) / 0.46
+     - about 57,000 um2, 245 x 234 um
+   * - die width
+     - 4 x 245 + 3 x 12
+     - 1,016 um
+   * - die height
+     - 2 x 234 + 30 (spine) + 8 (north strip)
+     - 506 um
+
+The floorplan scripts derive the partition outline from the measured cell
+area, the macro area and the utilization target, and the die from the
+partition outline, so the values above are the plan's estimates.
+
+The eight partitions stand in two rows of four with 12 um channels between
+the columns. The north row is mirrored about the x axis, so that every
+partition's pins face the spine between the rows. The spine, about 30 um
+high, holds the top logic and its buses. The samples enter at its west end
+and the combine sits at its east end. An 8 um strip above the north row is
+kept free for revision B.
+
+Inside a partition a logic band lies along the spine edge. It holds the
+pins, the engine, the multipliers and the dispersion macro. The eight
+working-memory banks form the tier next to the band, so that the read path
+of the depth phase stays short, and the eight corner-turn banks form the far
+tier. Macros stand in mirrored pairs whose pin edges face a shared channel.
+The macros block M1 to M4, so buses to the far tier cross the near tier on
+M5 and M6. The band's height is what remains of the outline after the two
+tiers and their halos, about 60 um in revision A.
+
+Power
+-----
+
+The partition's grid has M1 and M2 rails and M5 and M6 straps. The M5
+straps over the macros reach their M4 supply pins, and the partition's
+supply pins are on M6. The top adds sparse M7 straps, which leave M7 for
+signals, and M8 and M9 straps fed from bumps on M9 at a pitch of about
+50 um. The 3% static IR budget is split as 1.0% inside a partition and 2.0%
+from the bumps to the partition pins, because the drops add. Macro power is
+taken as 2.5 mW for each 256x128 and 0.4 mW for each 64x28. LVT is the base
+flavour, and SLVT is used only on paths that need it, at most 32% of the
+cells.
+
+Revision B
+----------
+
+After sign-off of revision A the north 3% of the block's height goes to the
+volume engine. The reduced outline is 0.97 x 506 = 490.8 um tall. The
+synthesized netlists stay as they are. The partition is hardened again at
+48% utilization, which makes it about 13 um shorter at the same width, and
+the channels shrink to 10 um. The spine keeps its place, so the west, east
+and south pins keep their positions and the south row's spine edges stay
+where they are, while the north row moves down. At 48% the north row ends
+near 485 um, inside the reduced outline. The north strip of revision A is
+recomputed at RTL freeze from measured areas, as 3% of the die height less
+the partition's loss of height, plus about 2 um.
