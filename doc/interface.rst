@@ -210,10 +210,12 @@ sat clamps to the signed 16-bit range.
 Every transform is a decimation-in-frequency sequence of stages. A stage of
 radix R works on blocks of length L. For each n below L/R it takes
 a_j = x[n + j L/R] of the block, forms the radix-R butterfly (for radix 4,
-b_1 = a_0 - j a_1 - a_2 + j a_3 and so on), shifts each result right by the
+b_1 = a_0 - j a_1 - a_2 + j a_3 and so on) exactly, shifts each result right by the
 stage's shift s with rounding 2^(s-1), saturates it, and, in every stage but
 the last, multiplies output k by W_L^(n k) and stores it at k L/R + n.
-The results leave in digit-reversed order.
+The results leave in digit-reversed order. Note that the rounding addition
+of a radix-4 stage needs 19 bits: a sum of 131,070 plus 2 must saturate to
+32,767 and not wrap.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +287,12 @@ Carrier of a frame
    * - later frames, ``CTRL.TRACK`` = 0
      - ``CARRIER_INIT``
 
-The carrier is taken when the frame's lateral phase starts, 32,768 cycles
-after its mark. ``CARRIER`` shows the carrier that the next frame will use.
+The estimate is computed for every frame, whatever ``TRACK`` is. The
+carrier is taken when the frame's lateral phase starts, 32,768 cycles
+after its mark. ``CARRIER`` always shows the carrier that the next frame
+will use. It follows ``CARRIER_INIT`` at once before the first merge after a
+core reset and while ``TRACK`` = 0, and otherwise holds the last estimate,
+or the carrier of the last merged frame if that frame's S0 was 0.
 A change of ``CTRL`` or ``CARRIER_INIT`` applied less than 256 cycles before
 that point can take effect at this frame or at the next one, so change them
 between frames.
