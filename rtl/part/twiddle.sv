@@ -1,0 +1,172 @@
+// Depth twiddle multiply
+
+module twiddle #(
+  parameter int LANES = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [2:0]             part,
+
+  // Depth transform results
+  input  logic                   depth_start,
+  input  logic                   depth_take,
+  input  logic                   depth_first,
+  input  logic [1:0]             depth_tag,
+  input  logic [LANES*32-1:0]    depth_data,
+
+  // Twiddled results, one a cycle
+  output logic                   window_valid,
+  output logic [31:0]            window_value,
+  output logic                   depth_done
+);
+
+  logic [LANES-1:0][31:0] held;
+  logic                   serial_valid;
+  logic [1:0]             serial_lane;
+  logic [31:0]            serial_value;
+  logic [13:0]            value_count;
+  logic [1:0]             sweep;
+  logic [5:0]             position;
+  logic [5:0]             bin;
+
+  logic                   exponent_valid;
+  logic [8:0]             exponent;
+  logic [31:0]            exponent_value;
+  logic [31:0]            factor;
+  logic                   factor_valid;
+  logic signed [15:0]     factor_real;
+  logic signed [16:0]     factor_sum;
+  logic signed [16:0]     factor_difference;
+  logic [31:0]            factor_value;
+  logic signed [16:0]     factor_value_sum;
+  logic                   product_valid;
+  logic [25:0]            common_low;
+  logic [24:0]            common_high;
+  logic [25:0]            real_low;
+  logic [25:0]            real_high;
+  logic [25:0]            imag_low;
+  logic [25:0]            imag_high;
+  logic                   sum_valid;
+  logic [33:0]            real_sum;
+  logic [33:0]            imag_sum;
+
+  function automatic logic [15:0] saturate(input logic signed [33:0] sum);
+    logic signed [33:0] scaled;
+    scaled = sum >>> 14;
+    if (scaled > 34'sd32767) begin
+      return 16'h7fff;
+    end else if (scaled < -34'sd32768) begin
+      return 16'h8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  // Hold each beat and hand out one value a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serial_valid <= 1'b0;
+      serial_lane <= 2'd0;
+    end else if (depth_take) begin
+      serial_valid <= 1'b1;
+      serial_lane <= 2'd0;
+    end else if (serial_valid) begin
+      if (serial_lane == 2'(LANES - 1)) begin
+        serial_valid <= 1'b0;
+      end else begin
+        serial_lane <= serial_lane + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (depth_take) begin
+      held <= depth_data;
+    end
+  end
+
+  assign serial_value = held[int'(serial_lane) % LANES];
+
+  // Count the values of the depth phase
+  always_ff @(posedge clk) begin
+    if (!rst_n || depth_start) begin
+      value_count <= 14'd0;
+      sweep <= 2'd0;
+    end else begin
+      if (serial_valid) begin
+        value_count <= value_count + 14'd1;
+      end
+      if (depth_take && depth_first) begin
+        sweep <= sweep + 2'd1;
+      end
+    end
+  end
+
+  assign depth_done = value_count[13];
+  assign position = value_count[5:0];
+  assign bin = {position[1:0], position[3:2], position[5:4]};
+
+  // Form the exponent p q
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exponent_valid <= 1'b0;
+      factor_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      window_valid <= 1'b0;
+    end else begin
+      exponent_valid <= serial_valid;
+      factor_valid <= exponent_valid;
+      product_valid <= factor_valid;
+      sum_valid <= product_valid;
+      window_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exponent <= part * bin;
+    exponent_value <= serial_value;
+  end
+
+  // Look up W512 to the exponent
+  assign factor = froct_cos_pkg::w512(exponent);
+
+  always_ff @(posedge clk) begin
+    factor_real <= $signed(factor[15:0]);
+    factor_sum <= 17'($signed(factor[15:0])) + 17'($signed(factor[31:16]));
+    factor_difference <= 17'($signed(factor[31:16])) - 17'($signed(factor[15:0]));
+    factor_value <= exponent_value;
+    factor_value_sum <= 17'($signed(exponent_value[15:0])) + 17'($signed(exponent_value[31:16]));
+  end
+
+  // Multiply with three products
+  // w (x + y) - y (w + v) and w (x + y) + x (v - w) are exact rearrangements
+  // of x w - y v and x v + y w. Each product is formed as two halves of the
+  // factor operand and added in the next stage, to keep a stage within the period.
+  always_ff @(posedge clk) begin
+    common_low <= 26'(factor_value_sum * $signed({1'b0, factor_real[7:0]}));
+    common_high <= 25'(factor_value_sum * $signed(factor_real[15:8]));
+    real_low <= 26'($signed(factor_value[31:16]) * $signed({1'b0, factor_sum[7:0]}));
+    real_high <= 26'($signed(factor_value[31:16]) * $signed(factor_sum[16:8]));
+    imag_low <= 26'($signed(factor_value[15:0]) * $signed({1'b0, factor_difference[7:0]}));
+    imag_high <= 26'($signed(factor_value[15:0]) * $signed(factor_difference[16:8]));
+  end
+
+  // Add the halves with the rounding constant
+  always_ff @(posedge clk) begin
+    logic signed [33:0] common;
+    common = (34'($signed(common_high)) <<< 8) + 34'($signed(common_low)) + 34'sd8192;
+    real_sum <= common - (34'($signed(real_high)) <<< 8) - 34'($signed(real_low));
+    imag_sum <= common + (34'($signed(imag_high)) <<< 8) + 34'($signed(imag_low));
+  end
+
+  // Scale and saturate
+  always_ff @(posedge clk) begin
+    window_value[15:0] <= saturate(real_sum);
+    window_value[31:16] <= saturate(imag_sum);
+  end
+
+  // Check the sweep order against the engine's tag
+  sweep_tag: assert property (@(posedge clk) disable iff (!rst_n)
+    !(depth_take && depth_first) || (depth_tag == sweep));
+
+endmodule

@@ -1,0 +1,238 @@
+// Radix-8 depth combine
+
+module depth_combine (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [7:0][31:0] dep_data,
+  input  logic [7:0]       dep_valid,
+  input  logic [7:0]       dep_est,
+  output logic [7:0][31:0] est_data,
+  output logic [7:0]       est_valid,
+  output logic [7:0][31:0] combine_data,
+  output logic             combine_valid
+);
+
+  // Stages after the capture register are 2 return and 6 combine
+  localparam int RETURN_STAGES = 2;
+  localparam int VALID_STAGES = RETURN_STAGES + 6;
+
+  localparam logic [31:0] W8_1 = froct_cos_pkg::w512(64);
+  localparam logic [31:0] W8_2 = froct_cos_pkg::w512(128);
+  localparam logic [31:0] W8_3 = froct_cos_pkg::w512(192);
+  localparam logic [31:0] W4_1 = froct_cos_pkg::w512(128);
+
+  typedef logic [7:0][31:0] lanes_t;
+
+  logic                   combine_clk;
+  logic                   pipe_busy;
+  lanes_t                 capture_data;
+  logic [7:0]             capture_valid;
+  logic [7:0]             capture_est;
+  lanes_t                 return_data [RETURN_STAGES];
+  logic [RETURN_STAGES-1:0][7:0] return_est;
+  logic [VALID_STAGES-1:0] stage_valid;
+  lanes_t                 butterfly1;
+  lanes_t                 operand_pass;
+  logic [1:0][16:0]       operand_real;
+  logic [1:0][16:0]       operand_imag;
+  lanes_t                 product_pass;
+  logic [7:5][32:0]       product_real;
+  logic [7:5][32:0]       product_imag;
+  lanes_t                 twiddled;
+  lanes_t                 butterfly2;
+  lanes_t                 butterfly3;
+
+  // Saturate to 16 bits
+  function automatic logic [15:0] saturate16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // Halve a sum or difference with rounding
+  function automatic logic [15:0] half_sum(input logic [15:0] a, input logic [15:0] b);
+    logic signed [18:0] total;
+    total = 19'(signed'(a)) + 19'(signed'(b)) + 19'sd1;
+    return saturate16(total >>> 1);
+  endfunction
+
+  function automatic logic [15:0] half_difference(input logic [15:0] a, input logic [15:0] b);
+    logic signed [18:0] total;
+    total = 19'(signed'(a)) - 19'(signed'(b)) + 19'sd1;
+    return saturate16(total >>> 1);
+  endfunction
+
+  function automatic logic [31:0] butterfly_sum(input logic [31:0] a, input logic [31:0] b);
+    return {half_sum(a[31:16], b[31:16]), half_sum(a[15:0], b[15:0])};
+  endfunction
+
+  function automatic logic [31:0] butterfly_difference(input logic [31:0] a, input logic [31:0] b);
+    return {half_difference(a[31:16], b[31:16]), half_difference(a[15:0], b[15:0])};
+  endfunction
+
+  // Rotate by an eighth turn, whose parts are of equal size, so that each
+  // output is one product of a sum or difference of the input's parts
+  function automatic logic [16:0] eighth_turn_real_operand(input logic [31:0] x, input logic [31:0] w);
+    if (w[31:16] == w[15:0]) begin
+      return 17'(signed'(x[15:0])) - 17'(signed'(x[31:16]));
+    end else begin
+      return 17'(signed'(x[15:0])) + 17'(signed'(x[31:16]));
+    end
+  endfunction
+
+  function automatic logic [16:0] eighth_turn_imag_operand(input logic [31:0] x, input logic [31:0] w);
+    if (w[31:16] == w[15:0]) begin
+      return 17'(signed'(x[15:0])) + 17'(signed'(x[31:16]));
+    end else begin
+      return 17'(signed'(x[31:16])) - 17'(signed'(x[15:0]));
+    end
+  endfunction
+
+  // Multiply and add the rounding constant
+  function automatic logic [32:0] eighth_turn_product(input logic [16:0] operand, input logic [31:0] w);
+    return 33'(signed'(operand) * signed'(w[15:0])) + 33'sd8192;
+  endfunction
+
+  // Rotate by a quarter turn, whose real part is zero
+  function automatic logic [32:0] quarter_turn_real(input logic [31:0] x, input logic [31:0] w);
+    return 33'sd8192 - 33'(signed'(x[31:16]) * signed'(w[31:16]));
+  endfunction
+
+  function automatic logic [32:0] quarter_turn_imag(input logic [31:0] x, input logic [31:0] w);
+    return 33'(signed'(x[15:0]) * signed'(w[31:16])) + 33'sd8192;
+  endfunction
+
+  // Scale a product back to 16 bits
+  function automatic logic [15:0] twiddle_scale(input logic [32:0] sum);
+    return saturate16(19'(signed'(sum) >>> 14));
+  endfunction
+
+  function automatic logic [31:0] quarter_turn(input logic [31:0] x, input logic [31:0] w);
+    return {twiddle_scale(quarter_turn_imag(x, w)), twiddle_scale(quarter_turn_real(x, w))};
+  endfunction
+
+  // Gate the clock while nothing is in flight
+  assign pipe_busy = (|capture_valid) || (|capture_est) || (|return_est) || (|stage_valid);
+
+  clock_gate u_cg_combine (
+    .clk(clk),
+    .enable(pipe_busy),
+    .scan_en(scan_en),
+    .gated_clk(combine_clk)
+  );
+
+  // Capture the partition outputs
+  always_ff @(posedge clk) begin
+    capture_data <= dep_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 8'd0;
+      capture_est <= 8'd0;
+    end else begin
+      capture_valid <= dep_valid;
+      capture_est <= dep_est;
+    end
+  end
+
+  // Track valid beats and moment beats along the pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      return_est <= '0;
+    end else begin
+      stage_valid <= {stage_valid[VALID_STAGES-2:0], &capture_valid};
+      return_est <= {return_est[RETURN_STAGES-2:0], capture_est};
+    end
+  end
+
+  // Carry the streams to the combine
+  always_ff @(posedge combine_clk) begin
+    return_data[0] <= capture_data;
+    for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+      return_data[stage] <= return_data[stage-1];
+    end
+  end
+
+  assign est_data = return_data[RETURN_STAGES-1];
+  assign est_valid = return_est[RETURN_STAGES-1];
+
+  // Form the span-4 butterflies
+  always_ff @(posedge combine_clk) begin
+    for (int n = 0; n < 4; n++) begin
+      butterfly1[n] <= butterfly_sum(return_data[RETURN_STAGES-1][n], return_data[RETURN_STAGES-1][n+4]);
+      butterfly1[n+4] <= butterfly_difference(return_data[RETURN_STAGES-1][n], return_data[RETURN_STAGES-1][n+4]);
+    end
+  end
+
+  // Form the operands of W8^1 and W8^3
+  always_ff @(posedge combine_clk) begin
+    operand_pass <= butterfly1;
+    operand_real[0] <= eighth_turn_real_operand(butterfly1[5], W8_1);
+    operand_imag[0] <= eighth_turn_imag_operand(butterfly1[5], W8_1);
+    operand_real[1] <= eighth_turn_real_operand(butterfly1[7], W8_3);
+    operand_imag[1] <= eighth_turn_imag_operand(butterfly1[7], W8_3);
+  end
+
+  // Multiply by W8^1, W8^2 and W8^3
+  always_ff @(posedge combine_clk) begin
+    product_pass <= operand_pass;
+    product_real[5] <= eighth_turn_product(operand_real[0], W8_1);
+    product_imag[5] <= eighth_turn_product(operand_imag[0], W8_1);
+    product_real[6] <= quarter_turn_real(operand_pass[6], W8_2);
+    product_imag[6] <= quarter_turn_imag(operand_pass[6], W8_2);
+    product_real[7] <= eighth_turn_product(operand_real[1], W8_3);
+    product_imag[7] <= eighth_turn_product(operand_imag[1], W8_3);
+  end
+
+  // Scale and saturate the products
+  always_ff @(posedge combine_clk) begin
+    for (int lane = 0; lane < 5; lane++) begin
+      twiddled[lane] <= product_pass[lane];
+    end
+    for (int lane = 5; lane < 8; lane++) begin
+      twiddled[lane] <= {twiddle_scale(product_imag[lane]), twiddle_scale(product_real[lane])};
+    end
+  end
+
+  // Form the span-2 butterflies, with W4^1 on the odd difference
+  always_ff @(posedge combine_clk) begin
+    for (int base = 0; base < 8; base += 4) begin
+      butterfly2[base] <= butterfly_sum(twiddled[base], twiddled[base+2]);
+      butterfly2[base+1] <= butterfly_sum(twiddled[base+1], twiddled[base+3]);
+      butterfly2[base+2] <= butterfly_difference(twiddled[base], twiddled[base+2]);
+      butterfly2[base+3] <= quarter_turn(butterfly_difference(twiddled[base+1], twiddled[base+3]), W4_1);
+    end
+  end
+
+  // Form the span-1 butterflies
+  always_ff @(posedge combine_clk) begin
+    for (int base = 0; base < 8; base += 2) begin
+      butterfly3[base] <= butterfly_sum(butterfly2[base], butterfly2[base+1]);
+      butterfly3[base+1] <= butterfly_difference(butterfly2[base], butterfly2[base+1]);
+    end
+  end
+
+  // Put position bitreverse3(r) on lane r
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      combine_data[lane] = butterfly3[{lane[0], lane[1], lane[2]}];
+    end
+  end
+
+  assign combine_valid = stage_valid[VALID_STAGES-1];
+
+  // Check that the partitions run in lockstep
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((capture_valid == 8'h00) || (capture_valid == 8'hff));
+    end
+  end
+
+endmodule

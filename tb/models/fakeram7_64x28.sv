@@ -1,0 +1,25 @@
+// 64x28 macro model for simulation
+
+// A write stores wd_in as given, and rd_out returns the word that the address
+// held before the edge (read before write).
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
