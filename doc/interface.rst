@@ -287,7 +287,9 @@ Carrier of a frame
    * - later frames, ``CTRL.TRACK`` = 0
      - ``CARRIER_INIT``
 
-The estimate is computed for every frame, whatever ``TRACK`` is. The
+The estimate is computed for every frame, whatever ``TRACK`` is, and the
+merge ends about 100 cycles after the partitions send their moments, which
+is 51,204 cycles after the frame mark at the west pins. The
 carrier is taken when the frame's lateral phase starts, 32,768 cycles
 after its mark. ``CARRIER`` always shows the carrier that the next frame
 will use. It follows ``CARRIER_INIT`` at once before the first merge after a
@@ -347,9 +349,10 @@ follow each other with no idle cycle.
 
 A read returns the register as it was at most 16 ``ring_clk`` cycles before
 the header arrived, because reads are served from a mirror that the core
-refreshes. A posted write is applied in the core about 10 core cycles after
+refreshes. A posted write is applied in the core a few tens of core cycles after
 the station takes it, so a read less than 16 ring cycles after a write can
-return either value. Posted writes are applied in order.
+return either value. Posted writes are applied in order. While
+``ring_out_valid`` is 0, ``ring_out_first`` and ``ring_out_data`` are 0.
 
 Registers
 ---------
@@ -405,7 +408,9 @@ Registers
      - 0
      - [0] ``core_ready``
 
-Unused bits read 0 and ignore writes. An error that the hardware flags in
+Unused bits read 0 and ignore writes. A write to a read-only register
+(``CARRIER``, ``FRAME_COUNT``, ``STATUS``) is marked done and changes
+nothing. An error that the hardware flags in
 the same cycle as a write of 1 to its ``ERRORS`` bit stays set. The
 dispersion table is not reset and holds no defined values after power-up,
 so load all 512 entries before the first frame.
@@ -423,7 +428,8 @@ Resets
 their own clock. A reset ends at the third rising edge of its clock after
 its pin rises. A frame mark or a ring header sampled at that edge is
 accepted, and anything before it is ignored. In test mode both
-synchronizers are bypassed.
+synchronizers are bypassed, and a reset ends at the first rising edge after
+its pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +450,8 @@ synchronizers are bypassed.
        yet applied are lost. Frame processing goes on with the registers it
        has. ``core_ready`` is 0 until a mirror refresh has completed after
        the reset, so a read never returns a stale or cleared value.
+       ``core_ready`` returns within 40 ``ring_clk`` cycles after both
+       resets have ended.
 
 Neither reset needs a minimum pulse width beyond one rising edge of its
 clock. Each side of the write FIFO holds its pointer at zero until the
@@ -522,9 +530,9 @@ at both ends, so its port budgets are 300 ps for inputs and for outputs.
      - the partition's eight scan chains
 
 The top takes 4 register stages from the west pins to the partition pins,
-for data and for the partition reset alike, and 16 stages from the
+for data and for the partition reset alike, and 11 stages from the
 partition's depth outputs to the east pins. A partition therefore raises
-``dep_valid`` 53,228 cycles after it sees ``in_frame``, for 8,192 cycles.
+``dep_valid`` 53,233 cycles after it sees ``in_frame``, for 8,192 cycles.
 Cycle n of sweep s carries the depth result of bin q = rev4(n) after its
 twiddle. The moments follow 51,200 cycles after ``in_frame`` as three beats
 with ``dep_est`` = 1: M0[31:0], M1[31:0] and M1[33:32].

@@ -126,7 +126,7 @@ pins.
      - 128 sweeps of 64 points, twiddle
      - reads working memory by column
    * - window
-     - 53,228 to 61,419
+     - 53,233 to 61,424
      - one depth result a cycle to the top
      - none
 
@@ -157,14 +157,14 @@ engine's latency.
      - about 8,000 cycles
 
 The working memory is written in the lateral phase of frame f and read in
-its depth phase, which ends at 61,420. Frame f + 1 starts writing it at the
+its depth phase, which ends before 61,425. Frame f + 1 starts writing it at the
 earliest at 2 T + 16 = 65,552, so 4,100 cycles separate the two. The
 corner-turn buffer of frame f is read in its lateral phase, which ends
 before 2 T, when frame f + 2 starts capturing into the same buffer. At most
 two frames are in flight in a partition.
 
 The latency D = 53,248 from the west pins to the east pins is the sum of the
-4 broadcast stages, the partition's 53,228 cycles and 16 return and combine
+4 broadcast stages, the partition's 53,233 cycles and 11 return and combine
 stages. It does not depend on ``LANES`` or on the carrier, so every frame
 has the same latency.
 

@@ -51,7 +51,7 @@ module part_seq #(
   localparam int FRAME_CYCLES = 32768;
   localparam int LATERAL_TIME = FRAME_CYCLES + 16;
   localparam int ESTIMATE_TIME = 51200;
-  localparam int WINDOW_TIME = 53234;
+  localparam int WINDOW_TIME = 53233;
   localparam int WINDOW_CYCLES = 8192;
   localparam int DEPTH_VALUES = 8192;
   localparam int FRAME_END = WINDOW_TIME + WINDOW_CYCLES;

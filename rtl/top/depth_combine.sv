@@ -13,9 +13,9 @@ module depth_combine (
   output logic             combine_valid
 );
 
-  // Stages after the capture register are 2 return and 6 combine
+  // Stages after the capture register are 2 return and 7 combine
   localparam int RETURN_STAGES = 2;
-  localparam int VALID_STAGES = RETURN_STAGES + 6;
+  localparam int VALID_STAGES = RETURN_STAGES + 7;
 
   localparam logic [31:0] W8_1 = froct_cos_pkg::w512(64);
   localparam logic [31:0] W8_2 = froct_cos_pkg::w512(128);
@@ -36,6 +36,11 @@ module depth_combine (
   lanes_t                 operand_pass;
   logic [1:0][16:0]       operand_real;
   logic [1:0][16:0]       operand_imag;
+  lanes_t                 partial_pass;
+  logic [1:0][1:0][32:0]  partial_high;
+  logic [1:0][1:0][32:0]  partial_low;
+  logic [32:0]            quarter_real;
+  logic [32:0]            quarter_imag;
   lanes_t                 product_pass;
   logic [7:5][32:0]       product_real;
   logic [7:5][32:0]       product_imag;
@@ -93,9 +98,14 @@ module depth_combine (
     end
   endfunction
 
-  // Multiply and add the rounding constant
-  function automatic logic [32:0] eighth_turn_product(input logic [16:0] operand, input logic [31:0] w);
-    return 33'(signed'(operand) * signed'(w[15:0])) + 33'sd8192;
+  // Multiply by the upper and lower bytes of the factor, the lower with the
+  // rounding constant. A whole 17 x 16 product missed the clock after synthesis.
+  function automatic logic [32:0] eighth_turn_high(input logic [16:0] operand, input logic [31:0] w);
+    return 33'(signed'(operand) * signed'(w[15:8])) <<< 8;
+  endfunction
+
+  function automatic logic [32:0] eighth_turn_low(input logic [16:0] operand, input logic [31:0] w);
+    return 33'(signed'(operand) * signed'({1'b0, w[7:0]})) + 33'sd8192;
   endfunction
 
   // Rotate by a quarter turn, whose real part is zero
@@ -180,15 +190,30 @@ module depth_combine (
     operand_imag[1] <= eighth_turn_imag_operand(butterfly1[7], W8_3);
   end
 
-  // Multiply by W8^1, W8^2 and W8^3
+  // Form the partial products of W8^1 and W8^3, and the products of W8^2
   always_ff @(posedge combine_clk) begin
-    product_pass <= operand_pass;
-    product_real[5] <= eighth_turn_product(operand_real[0], W8_1);
-    product_imag[5] <= eighth_turn_product(operand_imag[0], W8_1);
-    product_real[6] <= quarter_turn_real(operand_pass[6], W8_2);
-    product_imag[6] <= quarter_turn_imag(operand_pass[6], W8_2);
-    product_real[7] <= eighth_turn_product(operand_real[1], W8_3);
-    product_imag[7] <= eighth_turn_product(operand_imag[1], W8_3);
+    partial_pass <= operand_pass;
+    partial_high[0][0] <= eighth_turn_high(operand_real[0], W8_1);
+    partial_high[0][1] <= eighth_turn_high(operand_imag[0], W8_1);
+    partial_high[1][0] <= eighth_turn_high(operand_real[1], W8_3);
+    partial_high[1][1] <= eighth_turn_high(operand_imag[1], W8_3);
+    partial_low[0][0] <= eighth_turn_low(operand_real[0], W8_1);
+    partial_low[0][1] <= eighth_turn_low(operand_imag[0], W8_1);
+    partial_low[1][0] <= eighth_turn_low(operand_real[1], W8_3);
+    partial_low[1][1] <= eighth_turn_low(operand_imag[1], W8_3);
+    quarter_real <= quarter_turn_real(operand_pass[6], W8_2);
+    quarter_imag <= quarter_turn_imag(operand_pass[6], W8_2);
+  end
+
+  // Add the partial products
+  always_ff @(posedge combine_clk) begin
+    product_pass <= partial_pass;
+    product_real[5] <= partial_high[0][0] + partial_low[0][0];
+    product_imag[5] <= partial_high[0][1] + partial_low[0][1];
+    product_real[6] <= quarter_real;
+    product_imag[6] <= quarter_imag;
+    product_real[7] <= partial_high[1][0] + partial_low[1][0];
+    product_imag[7] <= partial_high[1][1] + partial_low[1][1];
   end
 
   // Scale and saturate the products
