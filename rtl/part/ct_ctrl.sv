@@ -104,9 +104,16 @@ module ct_ctrl #(
   end
 
   // Merge the sample into the word read two cycles before
+  // Every lane is written through a constant slice, because Yosys turns a
+  // variable slice on the left into a select with a negative base, and the
+  // netlist it writes back is then simulated wrongly by Verilator.
   always_comb begin
     capture_word = returned_word[take_buffer[1]];
-    capture_word[16*take_lane[1] +: 16] = take_sample[1];
+    for (int slot = 0; slot < 8; slot++) begin
+      if (take_lane[1] == 3'(slot)) begin
+        capture_word[16*slot +: 16] = take_sample[1];
+      end
+    end
   end
 
   // Address a forward word, or the word and lane of an inverse bin
@@ -130,8 +137,10 @@ module ct_ctrl #(
     spectrum_next = spectrum_word;
     for (int lane = 0; lane < LANES; lane++) begin
       position = 7'(spectrum_beat * LANES + lane);
-      if (spectrum_window[lane]) begin
-        spectrum_next[32*{position[2], spectrum_slot[lane]} +: 32] = spectrum_value[lane];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (spectrum_window[lane] && ({position[2], spectrum_slot[lane]} == 2'(slot))) begin
+          spectrum_next[32*slot +: 32] = spectrum_value[lane];
+        end
       end
     end
   end

@@ -309,6 +309,8 @@ module part_seq #(
   end
 
   // Fill the engine's input beat
+  // The lane is chosen by comparison, never by a variable slice on the left,
+  // so that the netlist Yosys writes back simulates correctly in Verilator.
   always_ff @(posedge clk) begin
     case (kind_pipe[2])
       KIND_FORWARD: begin
@@ -317,10 +319,18 @@ module part_seq #(
         end
       end
       KIND_INVERSE: begin
-        engine_data[32*(int'(lane_pipe[2]) % LANES) +: 32] <= inverse_value;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (int'(lane_pipe[2]) % LANES == lane) begin
+            engine_data[32*lane +: 32] <= inverse_value;
+          end
+        end
       end
       KIND_DEPTH: begin
-        engine_data[32*(int'(lane_pipe[2]) % LANES) +: 32] <= depth_value;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (int'(lane_pipe[2]) % LANES == lane) begin
+            engine_data[32*lane +: 32] <= depth_value;
+          end
+        end
       end
       default: begin
       end

@@ -41,12 +41,19 @@ module wm_ctrl #(
   logic [1:0][1:0]   lane_pipe;
 
   // Pack four values of a row to a word, in engine output order
+  // Every slot is written through a constant slice, because Yosys turns a
+  // variable slice on the left into a select with a negative base, and the
+  // netlist it writes back is then simulated wrongly by Verilator.
   always_comb begin
     logic [6:0] position;
     row_next = row_word;
     for (int lane = 0; lane < LANES; lane++) begin
       position = 7'(row_beat * LANES + lane);
-      row_next[32*position[1:0] +: 32] = row_value[lane];
+      for (int slot = 0; slot < 4; slot++) begin
+        if (position[1:0] == 2'(slot)) begin
+          row_next[32*slot +: 32] = row_value[lane];
+        end
+      end
     end
   end
 

@@ -6,7 +6,7 @@ module part_tb;
 
   localparam int FRAME_CYCLES = 32768;
   localparam int ESTIMATE_TIME = 51200;
-  localparam int WINDOW_TIME = 53228;
+  localparam int WINDOW_TIME = 53233;
   localparam int WINDOW_CYCLES = 8192;
   localparam int FRAMES = 6;
   localparam int CUT_FRAME = 4;
