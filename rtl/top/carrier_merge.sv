@@ -13,6 +13,8 @@ module carrier_merge (
   input  logic             carrier_write_grant
 );
 
+  logic [7:0][31:0] input_data;
+  logic [7:0]       input_valid;
   logic [1:0]       beat;
   logic [3:0][32:0] pair_sum;
   logic [1:0][33:0] quad_sum;
@@ -28,6 +30,8 @@ module carrier_merge (
   logic [3:0]       divide_step;
   logic             dividing;
   logic [43:0]      trial;
+  logic [43:0]      trial_q;
+  logic             divide_phase;
   logic             divide_done;
   logic             last_beat;
   logic             divide_load;
@@ -38,11 +42,24 @@ module carrier_merge (
   logic [6:0]       sent_carrier;
   logic             sent_valid;
 
+  // Register the beats next to the adders, since they come from the combine
+  always_ff @(posedge clk) begin
+    input_data <= est_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 8'd0;
+    end else begin
+      input_valid <= est_valid;
+    end
+  end
+
   // Number the three moment beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= 2'd0;
-    end else if (|est_valid) begin
+    end else if (|input_valid) begin
       beat <= beat + 2'd1;
     end else begin
       beat <= 2'd0;
@@ -52,7 +69,8 @@ module carrier_merge (
   // Sum each beat over the partitions in three levels
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 4; pair++) begin
-      pair_sum[pair] <= (est_valid[2*pair] ? 33'(est_data[2*pair]) : 33'd0) + (est_valid[2*pair+1] ? 33'(est_data[2*pair+1]) : 33'd0);
+      pair_sum[pair] <= (input_valid[2*pair] ? 33'(input_data[2*pair]) : 33'd0)
+                        + (input_valid[2*pair+1] ? 33'(input_data[2*pair+1]) : 33'd0);
     end
     for (int quad = 0; quad < 2; quad++) begin
       quad_sum[quad] <= 34'(pair_sum[2*quad]) + 34'(pair_sum[2*quad+1]);
@@ -65,7 +83,7 @@ module carrier_merge (
       sum_valid <= 3'd0;
       sum_beat <= '0;
     end else begin
-      sum_valid <= {sum_valid[1:0], |est_valid};
+      sum_valid <= {sum_valid[1:0], |input_valid};
       sum_beat <= {sum_beat[1:0], beat};
     end
   end
@@ -94,12 +112,15 @@ module carrier_merge (
   end
 
 
-  // Divide (2 S1 + S0) by 2 S0, one quotient bit a cycle
+  // Divide (2 S1 + S0) by 2 S0, one quotient bit every two cycles
+  // Each step subtracts in its first cycle and selects in its second, because
+  // the 44-bit subtraction and the select together missed the clock.
   assign trial = {4'd0, remainder} - {1'b0, divisor};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dividing <= 1'b0;
+      divide_phase <= 1'b0;
       divide_step <= 4'd0;
       divide_done <= 1'b0;
       merge_done <= 1'b0;
@@ -108,16 +129,24 @@ module carrier_merge (
       merge_done <= divide_load && (moment0 == 35'd0);
       if (divide_load) begin
         dividing <= (moment0 != 35'd0);
+        divide_phase <= 1'b0;
         divide_step <= 4'd0;
       end else if (dividing) begin
-        divide_step <= divide_step + 4'd1;
-        if (divide_step == 4'd7) begin
-          dividing <= 1'b0;
-          divide_done <= 1'b1;
-          merge_done <= 1'b1;
+        divide_phase <= !divide_phase;
+        if (divide_phase) begin
+          divide_step <= divide_step + 4'd1;
+          if (divide_step == 4'd7) begin
+            dividing <= 1'b0;
+            divide_done <= 1'b1;
+            merge_done <= 1'b1;
+          end
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    trial_q <= trial;
   end
 
   always_ff @(posedge clk) begin
@@ -125,11 +154,11 @@ module carrier_merge (
       remainder <= {moment1, 1'b0} + 40'(moment0);
       divisor <= {moment0, 8'd0};
       quotient <= 8'd0;
-    end else if (dividing) begin
-      if (!trial[43]) begin
-        remainder <= trial[39:0];
+    end else if (dividing && divide_phase) begin
+      if (!trial_q[43]) begin
+        remainder <= trial_q[39:0];
       end
-      quotient <= {quotient[6:0], !trial[43]};
+      quotient <= {quotient[6:0], !trial_q[43]};
       divisor <= {1'b0, divisor[42:1]};
     end
   end

@@ -28,6 +28,7 @@ module froct
 );
 
   logic             core_rst_n;
+  logic             east_rst_n;
   logic             ring_station_rst_n;
   logic             core_rst_ring_n;
   logic [7:0][31:0] part_in_data;
@@ -70,6 +71,16 @@ module froct
     .reset_in_n(rst_n),
     .test_mode(test_mode),
     .reset_out_n(core_rst_n)
+  );
+
+  // Give the east output registers a synchroniser of their own, next to
+  // them, because the core reset crosses the whole spine. Both release at the
+  // same edge.
+  reset_sync u_east_reset_sync (
+    .clk(clk),
+    .reset_in_n(rst_n),
+    .test_mode(test_mode),
+    .reset_out_n(east_rst_n)
   );
 
   reset_sync u_ring_reset_sync (
@@ -266,7 +277,7 @@ module froct
 
   vol_out u_vol_out (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .combine_data(combine_data),
     .combine_valid(combine_valid),
     .vol_data(vol_data),
