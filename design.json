@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=table_update",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=fifo_full +core_period_ns=40"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,9 +22,16 @@ def sat16(value):
     return np.clip(value, -32768, 32767)
 
 
-def _count_clamps(stats, value):
-    if stats is not None:
-        stats["clamped"] = stats.get("clamped", 0) + int(np.count_nonzero((value < -32768) | (value > 32767)))
+def _count_clamps(stats, value, place=None):
+    """Count values beyond the 16-bit range, in total and per place and rail."""
+    if stats is None:
+        return
+    high = int(np.count_nonzero(value > 32767))
+    low = int(np.count_nonzero(value < -32768))
+    stats["clamped"] = stats.get("clamped", 0) + high + low
+    if place is not None:
+        stats[(place, "high")] = stats.get((place, "high"), 0) + high
+        stats[(place, "low")] = stats.get((place, "low"), 0) + low
 
 
 # Cosine table and twiddles
@@ -52,11 +59,11 @@ def w512(e):
 W512_RE, W512_IM = w512(np.arange(512))
 
 
-def twiddle_multiply(xr, xi, wr, wi, stats=None):
+def twiddle_multiply(xr, xi, wr, wi, stats=None, place=None):
     re = (xr * wr - xi * wi + (1 << 13)) >> 14
     im = (xr * wi + xi * wr + (1 << 13)) >> 14
-    _count_clamps(stats, re)
-    _count_clamps(stats, im)
+    _count_clamps(stats, re, place)
+    _count_clamps(stats, im, place)
     return sat16(re), sat16(im)
 
 
@@ -84,7 +91,11 @@ def _butterfly(ar, ai, radix):
 
 
 def dif_transform(xr, xi, shifts, stats=None):
-    """Forward DIF kernel on the last axis, natural order in, position order out."""
+    """Forward DIF kernel on the last axis, natural order in, position order out.
+
+    Clamps are counted per stage, named by its block length L (stage 16 works
+    on blocks of 16 points), for the butterfly and for the twiddle multiply.
+    """
     xr = np.asarray(xr, dtype=np.int64)
     xi = np.asarray(xi, dtype=np.int64)
     points = xr.shape[-1]
@@ -103,15 +114,15 @@ def dif_transform(xr, xi, shifts, stats=None):
         if shift > 0:
             br = (br + (1 << (shift - 1))) >> shift
             bi = (bi + (1 << (shift - 1))) >> shift
-        _count_clamps(stats, br)
-        _count_clamps(stats, bi)
+        _count_clamps(stats, br, f"stage {length} butterfly")
+        _count_clamps(stats, bi, f"stage {length} butterfly")
         br = sat16(br)
         bi = sat16(bi)
 
         # Rotate by W_L^(n k) between stages
         if stage < len(radices) - 1:
             exponent = (np.arange(radix)[:, None] * np.arange(span)[None, :] * (512 // length)) % 512
-            br, bi = twiddle_multiply(br, bi, W512_RE[exponent], W512_IM[exponent], stats)
+            br, bi = twiddle_multiply(br, bi, W512_RE[exponent], W512_IM[exponent], stats, f"stage {length} twiddle")
 
         xr = br.reshape(lead + (points,))
         xi = bi.reshape(lead + (points,))
@@ -204,22 +215,22 @@ def pack_table(cos14, sin14):
 def dispersion_multiply(xr, xi, pc, ps, stats=None):
     re = (xr * pc - xi * ps + (1 << 12)) >> 13
     im = (xr * ps + xi * pc + (1 << 12)) >> 13
-    _count_clamps(stats, re)
-    _count_clamps(stats, im)
+    _count_clamps(stats, re, "dispersion")
+    _count_clamps(stats, im, "dispersion")
     return sat16(re), sat16(im)
 
 
 # Depth twiddle and combine
 
-def depth_twiddle(zr, zi, part):
+def depth_twiddle(zr, zi, part, stats=None):
     """Rotate position-ordered depth outputs of partition part by W512^(p q)."""
     exponent = (part * position_bins(64)) % 512
-    return twiddle_multiply(zr, zi, W512_RE[exponent], W512_IM[exponent])
+    return twiddle_multiply(zr, zi, W512_RE[exponent], W512_IM[exponent], stats, "depth twiddle")
 
 
-def combine(zr, zi):
+def combine(zr, zi, stats=None):
     """8-point combine over the last axis (p = 0..7), lanes r = 0..7 out."""
-    yr, yi = dif_transform(zr, zi, COMBINE_SHIFTS)
+    yr, yi = dif_transform(zr, zi, COMBINE_SHIFTS, stats)
     lane_order = bin_positions(8)
     return yr[..., lane_order], yi[..., lane_order]
 
@@ -252,18 +263,36 @@ class FrameResult:
     window_im: np.ndarray
     forward_clamps: int
     inverse_clamps: int
+    part_clamps: list
+    combine_clamps: dict
+
+
+def _partition_stats(part_stats, transform, stats, part):
+    """File a transform's clamp counts under (transform, place, rail) for one partition."""
+    for key, count in stats.items():
+        if key != "clamped":
+            place, rail = key
+            part_stats[part][(transform, place, rail)] = count
 
 
 def process_frame(samples, table, carrier):
-    """One frame of 128 x 512 samples -> moments and the 8,192 x 8 window."""
+    """One frame of 128 x 512 samples -> moments, the 8,192 x 8 window and clamp counts."""
     samples = np.asarray(samples, dtype=np.int64)
     natural = bin_positions(128)
+    rows = samples.T
+    part_stats = [{} for part in range(PARTS)]
+    totals = {"forward": 0, "inverse": 0}
 
-    # Run the lateral transform of every spectral row
-    forward_stats = {}
-    fr, fi = forward128(samples.T, forward_stats)
-    fr = fr[:, natural]
-    fi = fi[:, natural]
+    # Run the lateral transform of every spectral row, partition by partition
+    fr = np.zeros((SAMPLES, SWEEPS), dtype=np.int64)
+    fi = np.zeros((SAMPLES, SWEEPS), dtype=np.int64)
+    for part in range(PARTS):
+        stats = {}
+        part_re, part_im = forward128(rows[part::PARTS], stats)
+        fr[part::PARTS] = part_re[:, natural]
+        fi[part::PARTS] = part_im[:, natural]
+        totals["forward"] += stats.get("clamped", 0)
+        _partition_stats(part_stats, "forward", stats, part)
 
     # Sum the moments per partition
     m0 = []
@@ -275,27 +304,41 @@ def process_frame(samples, table, carrier):
 
     # Mask, return to sweeps, correct dispersion
     mr, mi = sideband_mask(fr, fi, carrier)
-    inverse_stats = {}
-    yr, yi = inverse128(mr, mi, inverse_stats)
-    yr = yr[:, natural]
-    yi = yi[:, natural]
     pc, ps = unpack_table(table)
-    dr, di = dispersion_multiply(yr, yi, pc[:, None], ps[:, None])
+    dr = np.zeros((SAMPLES, SWEEPS), dtype=np.int64)
+    di = np.zeros((SAMPLES, SWEEPS), dtype=np.int64)
+    for part in range(PARTS):
+        stats = {}
+        yr, yi = inverse128(mr[part::PARTS], mi[part::PARTS], stats)
+        totals["inverse"] += stats.get("clamped", 0)
+        _partition_stats(part_stats, "inverse", stats, part)
+        stats = {}
+        dr[part::PARTS], di[part::PARTS] = dispersion_multiply(yr[:, natural], yi[:, natural], pc[part::PARTS, None],
+                                                               ps[part::PARTS, None], stats)
+        _partition_stats(part_stats, "row", stats, part)
 
     # Gather v_m = row 8m + p at sweep s as (part, sweep, m)
     vr = dr.reshape(ROWS, PARTS, SWEEPS).transpose(1, 2, 0)
     vi = di.reshape(ROWS, PARTS, SWEEPS).transpose(1, 2, 0)
 
     # Run the depth transform and twiddle in every partition
-    zr, zi = depth64(vr, vi)
+    zr = np.zeros_like(vr)
+    zi = np.zeros_like(vi)
     for part in range(PARTS):
-        zr[part], zi[part] = depth_twiddle(zr[part], zi[part], part)
+        stats = {}
+        depth_re, depth_im = depth64(vr[part], vi[part], stats)
+        _partition_stats(part_stats, "depth", stats, part)
+        stats = {}
+        zr[part], zi[part] = depth_twiddle(depth_re, depth_im, part, stats)
+        _partition_stats(part_stats, "depth", stats, part)
 
     # Combine across partitions; cycle n of line s is depth position n
-    xr, xi = combine(zr.transpose(1, 2, 0), zi.transpose(1, 2, 0))
+    combine_stats = {}
+    xr, xi = combine(zr.transpose(1, 2, 0), zi.transpose(1, 2, 0), combine_stats)
+    combine_stats.pop("clamped", None)
     window_re = xr.reshape(WINDOW_CYCLES, PARTS)
     window_im = xi.reshape(WINDOW_CYCLES, PARTS)
-    clamps = (forward_stats.get("clamped", 0), inverse_stats.get("clamped", 0))
+    clamps = (totals["forward"], totals["inverse"], part_stats, combine_stats)
     return m0, m1, window_re, window_im, clamps
 
 

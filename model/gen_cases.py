@@ -25,15 +25,6 @@ class Reflector:
     tilt: float = 0.0
 
 
-@dataclass
-class Specular:
-    depth: float
-    amplitude: float
-    lateral_bin: float
-    first_sample: int
-    last_sample: int
-
-
 WORKLOAD_SCENE = [
     Reflector(40, 3000),
     Reflector(150, 2000, tilt=2.0),
@@ -62,6 +53,43 @@ TABLE_A = dispersion_table(SAMPLE_PHASE)
 TABLE_B = dispersion_table(dispersion_phase(3.5, -0.8))
 
 
+# Full-scale frames
+
+# Square waves across the sweeps as (period, high sweeps, shift), one per local row m mod 8. The
+# first four put the inverse transform's stage-16 twiddle into both rails at even and odd positions,
+# the rest hit the corners of the forward stages 64 and 16 and the inverse stage 64.
+SQUARE_WAVES = [(64, 32, 4), (128, 64, 8), (64, 32, 36), (128, 64, 72), (32, 16, 0), (8, 4, 0), (16, 8, 4), (16, 8, 0)]
+
+
+def square_frame():
+    """Every spectral row of a partition carries one of the square waves, by local row m mod 8."""
+    sweep = np.arange(model.SWEEPS)
+    frame = np.zeros((model.SWEEPS, model.SAMPLES), dtype=np.int64)
+    for row in range(model.SAMPLES):
+        period, high, shift = SQUARE_WAVES[(row // model.PARTS) % 8]
+        frame[:, row] = np.where((sweep + shift) % period < high, 32767, -32768)
+    return frame
+
+
+def turn_table(seed, steps=32):
+    """Phasors of magnitude 8,191 at random multiples of 1/steps of a turn."""
+    angle = np.random.default_rng(seed).integers(0, steps, model.SAMPLES) * 2 * np.pi / steps
+    return model.pack_table(np.round(8191 * np.cos(angle)), np.round(8191 * np.sin(angle)))
+
+
+def carrier_frame(bins, amplitude=12000, depth=100):
+    """Partition p's rows carry a lateral tone at bins[p], so that every partition moves the estimate."""
+    sweep = np.arange(model.SWEEPS)[:, None]
+    sample = np.arange(model.SAMPLES)[None, :]
+    lateral = np.asarray(bins)[sample % model.PARTS]
+    phase = 2 * np.pi * (lateral * sweep / 128 + depth * sample / 512)
+    return np.round(amplitude * np.cos(phase)).astype(np.int64)
+
+
+CARRIER_BINS = [6, 58, 6, 58, 6, 58, 6, 58]
+TABLE_TURNS = turn_table(6)
+
+
 # OCT frame synthesis
 
 def speckle(rng, correlation):
@@ -80,7 +108,7 @@ def lateral_extent(first, last, ramp=8):
     return 0.5 - 0.5 * np.cos(np.pi * np.minimum(rise, fall))
 
 
-def oct_frame(seed, lateral_bin, reflectors, correlation=4.0, dc=1800, offset=-300, noise=25, specular=None):
+def oct_frame(seed, lateral_bin, reflectors, correlation=4.0, dc=1800, offset=-300, noise=25):
     rng = np.random.default_rng(seed)
     sweep = np.arange(model.SWEEPS)[:, None]
     sample = np.arange(model.SAMPLES)[None, :]
@@ -96,12 +124,6 @@ def oct_frame(seed, lateral_bin, reflectors, correlation=4.0, dc=1800, offset=-3
         phase = 2 * np.pi * (lateral_bin * sweep / 128 + depth * sample / 512) + SAMPLE_PHASE
         fringe = lateral[:, None] * np.exp(1j * (phase + rng.uniform(0, 2 * np.pi)))
         frame += reflector.amplitude * spectrum * fringe.real
-
-    # Add a specular reflection far above full scale
-    if specular is not None:
-        band = (sample >= specular.first_sample) & (sample <= specular.last_sample)
-        phase = 2 * np.pi * (specular.lateral_bin * sweep / 128 + specular.depth * sample / 512)
-        frame += band * specular.amplitude * np.cos(phase)
 
     return np.clip(np.round(frame), -32768, 32767).astype(np.int64)
 
@@ -158,7 +180,28 @@ def report(case, results, reflectors):
             print(f"    reflector {depth:+5.0f}: peak {peak:7.1f}, mirror {mirror:6.1f} ({ratio:.1f} dB)")
 
 
-def generate(case, frames, ctrl, carrier_init, carrier_writes, reflectors, table_b_from=None):
+def report_sensitivity(result):
+    """Estimate with each partition's moments left out, which the carrier case must move."""
+    for part in range(model.PARTS):
+        s0 = result.s0 - result.m0[part]
+        s1 = result.s1 - result.m1[part]
+        print(f"    without partition {part}: estimate {model.carrier_estimate(s0, s1)} "
+              f"(all: {model.carrier_estimate(result.s0, result.s1)})")
+
+
+def report_clamps(result):
+    """Clamp counts per transform, place and rail, fewest over the partitions."""
+    keys = sorted({key for stats in result.part_clamps for key in stats})
+    for key in keys:
+        counts = [stats.get(key, 0) for stats in result.part_clamps]
+        if max(counts) > 0:
+            print(f"    {key[0]:8s} {key[1]:20s} {key[2]:4s} fewest {min(counts):5d}, per partition {counts}")
+    for (place, rail), count in sorted(result.combine_clamps.items()):
+        if count > 0:
+            print(f"    combine  {place:20s} {rail:4s} {count:5d}")
+
+
+def generate(case, frames, ctrl, carrier_init, carrier_writes, reflectors, table_b_from=None, table_b=TABLE_B):
     started = time.time()
     folder = CASES / case
     folder.mkdir(parents=True, exist_ok=True)
@@ -168,8 +211,8 @@ def generate(case, frames, ctrl, carrier_init, carrier_writes, reflectors, table
     # Switch to table B from frame table_b_from on
     tables = [TABLE_A] * len(frames)
     if table_b_from is not None:
-        tables[table_b_from:] = [TABLE_B] * (len(frames) - table_b_from)
-        write_table(folder / "disp_b.hex", TABLE_B)
+        tables[table_b_from:] = [table_b] * (len(frames) - table_b_from)
+        write_table(folder / "disp_b.hex", table_b)
     write_table(folder / "disp.hex", TABLE_A)
 
     results = model.run_frames(frames, TABLE_A, ctrl, carrier_init, carrier_writes, tables)
@@ -179,6 +222,7 @@ def generate(case, frames, ctrl, carrier_init, carrier_writes, reflectors, table
 
     print(f"{case}: {len(frames)} frames written in {time.time() - started:.1f} s")
     report(case, results, reflectors)
+    return results
 
 
 def main():
@@ -191,10 +235,11 @@ def main():
               for index, lateral in enumerate((9.5, 31.0, 52.5))]
     generate("carrier_edges", frames, 0, 32, [1, 32, 63], WORKLOAD_SCENE)
 
-    # Table update: a clipping specular band, table B in frame 1
-    flash = Specular(depth=180, amplitude=150000, lateral_bin=1, first_sample=160, last_sample=351)
-    frames = [oct_frame(300 + index, 20.4, WORKLOAD_SCENE, specular=flash) for index in range(2)]
-    generate("table_update", frames, 0, 32, [None] * 2, WORKLOAD_SCENE, table_b_from=1)
+    # Table update: partition carriers in frame 0, full-scale square waves under the turn table in frame 1
+    frames = [carrier_frame(CARRIER_BINS), square_frame()]
+    results = generate("table_update", frames, 1, 32, [None] * 2, [], table_b_from=1, table_b=TABLE_TURNS)
+    report_sensitivity(results[0])
+    report_clamps(results[1])
 
 
 if __name__ == "__main__":

@@ -20,6 +20,11 @@ module froct_tb;
   localparam logic [5:0] Station = 6'h2d;
   localparam longint Never = 64'h3fff_ffff_ffff_ffff;
 
+  // core_ready returns within ready_cycles, and a write is applied and mirrored within settle_cycles
+  // ring cycles. fifo_full widens both, because its core clock is 45 times slower.
+  longint ready_cycles = ReadyCycles;
+  int settle_cycles = 24;
+
   // Register map
   localparam logic [7:0] AddrCtrl = 8'h00;
   localparam logic [7:0] AddrCarrierInit = 8'h01;
@@ -95,11 +100,12 @@ module froct_tb;
   longint ring_cycle = 0;
   longint watchdog_cycles = 0;
 
-  // Core clock, edges placed from the accumulated time so that the mean period is exact
+  // Core clock, edges placed from the accumulated time so that the mean period is exact.
+  // core_period_ns overrides period_ns, which the sign-off appends to every run.
   real period_ns = 0.8888;
   initial begin
     real edge_ns;
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("core_period_ns=%f", period_ns)) void'($value$plusargs("period_ns=%f", period_ns));
     edge_ns = 0.0;
     forever begin
       edge_ns = edge_ns + period_ns / 2.0;
@@ -172,10 +178,10 @@ module froct_tb;
 
   // Select the run
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("max_errors=%d", max_errors));
+    #0;
     $display("[%s] core clock period %0.4f ns, ring clock period 10 ns", run_name, period_ns);
     case (run_name)
       "workload": run_workload();
@@ -186,6 +192,7 @@ module froct_tb;
       "ring_reset": run_ring_reset();
       "table_update": run_table_update();
       "test_mode": run_test_mode();
+      "fifo_full": run_fifo_full();
       default: finish_run($sformatf("unknown run %s", run_name));
     endcase
     end_checks();

@@ -109,10 +109,10 @@
     for (int k = 0; k < core_fall.size(); k++) begin
       if (cycle >= core_fall[k] + 2 && cycle <= core_rise[k] - 1) refused = 1'b1;
       if (cycle >= core_announce[k] && cycle <= core_fall[k] + 1) near_fall = 1'b1;
-      if (cycle >= core_rise[k] && cycle <= core_rise[k] + ReadyCycles) after_rise = 1'b1;
+      if (cycle >= core_rise[k] && cycle <= core_rise[k] + ready_cycles) after_rise = 1'b1;
     end
     for (int k = 0; k < ring_reset_to.size(); k++) begin
-      if (cycle >= ring_reset_from[k] && cycle <= ring_reset_to[k] + ReadyCycles) after_ring = 1'b1;
+      if (cycle >= ring_reset_from[k] && cycle <= ring_reset_to[k] + ready_cycles) after_ring = 1'b1;
     end
     if (refused) return 1;
     if (near_fall) return 2;
@@ -394,14 +394,11 @@
     ring_wait(int'(RingLatency) + 3);
   endtask
 
-  // A write is applied and mirrored within this many ring cycles
-  localparam int SettleCycles = 24;
-
   task automatic write_register(input logic [7:0] address, input logic [31:0] value);
     int tag;
     send_write(address, value, tag);
     wait_response(tag);
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] value);
@@ -425,7 +422,7 @@
   task automatic wait_core_ready();
     int tag;
     longint limit;
-    limit = ring_cycle + 3 * ReadyCycles;
+    limit = ring_cycle + 3 * ready_cycles;
     forever begin
       send_read(AddrStatus, 32'd1, 32'd1, tag);
       wait_response(tag);
@@ -447,4 +444,40 @@
     wait_response(tag);
     expected_value[AddrDispAddr] = 32'd0;
     note($sformatf("table %0d written", slot));
+  endtask
+
+  // Table refresh: DISP_DATA writes of the loaded table's own values, as fast as the ring allows
+  // with random idle cycles, so that writes meet the partitions' table reads at varied phases
+  bit refresh_on = 1'b0;
+  int refresh_slot = 0;
+  int refresh_writes = 0;
+  int refresh_last_tag = -1;
+  logic [8:0] refresh_entry = '0;
+
+  always @(negedge ring_clk) begin : table_refresh
+    int tag;
+    if (refresh_on && !finished && ring_queue.size() == 0 && $urandom_range(3) != 0) begin
+      send_write(AddrDispData, table_mem[refresh_slot * 512 + int'(refresh_entry)] & 32'h0fff_ffff, tag);
+      refresh_last_tag = tag;
+      refresh_entry = refresh_entry + 9'd1;
+      refresh_writes++;
+    end
+  end
+
+  task automatic start_refresh(input int slot);
+    write_register(AddrDispAddr, 32'd0);
+    refresh_slot = slot;
+    refresh_entry = '0;
+    refresh_writes = 0;
+    refresh_on = 1'b1;
+    note($sformatf("rewriting table %0d in the background", slot));
+  endtask
+
+  task automatic stop_refresh();
+    refresh_on = 1'b0;
+    if (refresh_last_tag >= 0) wait_response(refresh_last_tag);
+    ring_wait(settle_cycles);
+    expected_value[AddrDispAddr] = 32'(refresh_entry);
+    expect_register(AddrDispAddr, expected_value[AddrDispAddr]);
+    note($sformatf("table %0d refreshed with %0d writes, DISP_ADDR %h", refresh_slot, refresh_writes, refresh_entry));
   endtask

@@ -74,6 +74,7 @@
     write_table(0);
     setup_carrier();
     check_all_registers("before the frames");
+    start_refresh(0);
 
     first_mark = core_cycle + 100;
     for (int f = 0; f < case_frames; f++) begin
@@ -82,21 +83,26 @@
     for (int f = 0; f < case_frames; f++) begin
       check_merge(f, first_mark + f * FrameCycles, f + 1 < case_frames ? first_mark + (f + 1) * FrameCycles : -1);
     end
+    stop_refresh();
     expect_register(AddrErrors, 32'd0);
   endtask
 
-  // Frames with a gap of one cycle and a long gap
+  // Frames with a gap of one cycle and a long gap. The long gap is shorter than a lateral phase and
+  // not a multiple of four cycles, so that frame 2's capture runs beside frame 1's lateral reads at
+  // another phase of the four-cycle sample rhythm than back-to-back frames give.
   task automatic run_gaps();
     longint marks [3];
-    start_run("carrier_edges", 230000);
+    start_run("carrier_edges", 200000);
     write_table(0);
     setup_carrier();
+    start_refresh(0);
 
     marks[0] = core_cycle + 100;
     marks[1] = marks[0] + FrameCycles + 1;
-    marks[2] = marks[1] + FrameCycles + 30000;
+    marks[2] = marks[1] + FrameCycles + 6002;
     for (int f = 0; f < 3; f++) schedule_frame(marks[f], f, 1'b1, 1'b1, 1'b1, f, int'(FrameCycles));
     for (int f = 0; f < 3; f++) check_merge(f, marks[f], f < 2 ? marks[f + 1] : -1);
+    stop_refresh();
     expect_register(AddrErrors, 32'd0);
   endtask
 
@@ -125,6 +131,7 @@
     errors_then_clear(SweepIdle, SweepIdle, "a sweep mark while idle");
 
     // Schedule frame 0, half a frame without its mark, and a late frame
+    start_refresh(0);
     first = core_cycle + 100;
     missing = first + FrameCycles + 1500;
     late = first + FrameCycles + 9000;
@@ -170,6 +177,7 @@
     // Check both windows and the carrier chain across the gap
     check_merge(0, first, late);
     check_merge(1, late, -1);
+    stop_refresh();
     expect_register(AddrErrors, 32'd0);
   endtask
 
@@ -211,7 +219,7 @@
     send_write(AddrDispData, 32'h0fed_cba9, tag);
     send_write(AddrDispData, 32'h0000_0000, tag);
     wait_response(tag);
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
     expected_value[AddrDispAddr] = 32'h001;
     expect_register(AddrDispAddr, 32'h001);
     expect_register(AddrDispData, 32'h0);
@@ -222,7 +230,7 @@
     send_packet(make_header(1'b1, AddrFrameCount), 32'hffff_ffff, KindWriteAny, '0, '0, tag);
     send_packet(make_header(1'b1, AddrStatus), 32'h0000_0000, KindWriteAny, '0, '0, tag);
     wait_response(tag);
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
     check_all_registers("after writes to read-only registers");
 
     // Pass packets for other stations and packets already done
@@ -238,7 +246,7 @@
     send_packet(make_header(1'b0, AddrStatus) | 32'h6000_0000, filler, KindPass, '0, '0, tag);
     send_packet((header ^ {10'b0, 6'h04, 16'b0}) | 32'h4000_0000, 32'h0, KindPass, '0, '0, tag);
     wait_response(tag);
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
     check_all_registers("after packets for other stations");
 
     // Drop broken packets
@@ -255,7 +263,7 @@
     send_beat(1'b1, make_header(1'b1, AddrDispAddr), KindAckWrite);
     send_read(AddrCarrierInit, expected_value[AddrCarrierInit], expected_value[AddrCarrierInit], tag);
     wait_response(tag);
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
     check_all_registers("after broken packets");
 
     // Clear ERRORS by writing ones
@@ -287,7 +295,7 @@
       expected_value[addresses[k]] = new_value;
     end
     wait_response(tag);
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
     check_all_registers($sformatf("after writing %h %h %h", ctrl, carrier_init, disp_addr));
   endtask
 
@@ -406,7 +414,7 @@
     ring_reset_edge(RingResetRelease, 1);
     for (int k = 0; k < 30; k++) send_write(AddrDispAddr, 32'h1c0 + k, tag);
     ring_drain();
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
 
     // Count writes driven 12 or more ring cycles before the reset as applied
     reset_cycle = ring_reset_from[ring_reset_from.size() - 1];
@@ -536,7 +544,7 @@
     expected_value[AddrCarrierInit] = carrier_init;
     expected_value[AddrDispAddr] = disp_addr;
     expected_value[AddrFrameCount] = frames_accepted;
-    ring_wait(SettleCycles);
+    ring_wait(settle_cycles);
     check_all_registers($sformatf("after core reset pulse %0d (last refused write %0d)", pulse, last_refused));
   endtask
 
@@ -578,7 +586,7 @@
     check_all_registers("after a core reset in test mode");
   endtask
 
-  // Table B written while frame 0's rows are read
+  // Table B written while frame 0's rows are read, then rewritten with its own values through frame 1
   task automatic run_table_update();
     longint first;
     start_run("table_update", 130000);
@@ -592,7 +600,147 @@
     write_table(1);
     if (core_cycle > first + FrameCycles + 16000) report_error("bench: table B took longer than the lateral phase");
     note($sformatf("table B done %0d cycles after frame 0's lateral phase began", core_cycle - first - FrameCycles));
+    start_refresh(1);
     check_merge(0, first, first + FrameCycles);
     check_merge(1, first + FrameCycles, -1);
+    stop_refresh();
     expect_register(AddrErrors, 32'd0);
+  endtask
+
+  // Back-to-back writes into a full write FIFO. The core clock runs at 40 ns, so that the ring posts
+  // writes faster than the core applies them.
+  task automatic run_fifo_full();
+    int accepted;
+    int refused;
+    ready_cycles = 400;
+    settle_cycles = 2000;
+    start_run("", 4000);
+    ring_wait(int'(ready_cycles));
+    if (period_ns < 20.0) report_error($sformatf("fifo_full needs a slow core clock, got %0.4f ns", period_ns));
+
+    // DISP_DATA bursts from three DISP_ADDR bases, then a mix of all writable registers
+    fifo_burst(0, 60, 0, accepted, refused);
+    fifo_burst(1, 90, 3, accepted, refused);
+    fifo_burst(2, 90, 5, accepted, refused);
+    check_all_registers("after the bursts");
+  endtask
+
+  // Send a burst of back-to-back writes with a read of DISP_ADDR or CARRIER_INIT after every read_every
+  // writes (none for 0). Every write may be refused. The accepted writes, in order, must explain every
+  // read and the final register values, so that none is lost, applied twice or applied out of order.
+  task automatic fifo_burst(input int burst, input int writes, input int read_every, output int accepted,
+                            output int refused);
+    logic [7:0] addresses [$];
+    logic [31:0] values [$];
+    int tags [$];
+    int reads_before [$];
+    int read_tags [$];
+    logic [7:0] read_addresses [$];
+    logic [31:0] disp_addr [$];
+    logic [31:0] carrier_init [$];
+    int write_index [$];
+    int tag;
+    int first_refused;
+    int prefix;
+    int found;
+    int limit;
+    bit resumed;
+    logic [31:0] value;
+
+    // Build the burst: a DISP_ADDR base, then DISP_DATA, with CARRIER_INIT and DISP_ADDR between
+    for (int k = 0; k < writes; k++) begin
+      if (k == 0 || (burst == 2 && k % 23 == 0)) begin
+        addresses.push_back(AddrDispAddr);
+        values.push_back(32'h080 * (burst + 1) + 32'(k) * 5);
+      end else if (burst > 0 && k % 7 == 3) begin
+        addresses.push_back(AddrCarrierInit);
+        values.push_back(32'((burst * 61 + k) % 128));
+      end else begin
+        addresses.push_back(AddrDispData);
+        values.push_back(32'h0ab0_0000 | 32'(k));
+      end
+    end
+
+    // Send it, with the reads in between
+    for (int k = 0; k < writes; k++) begin
+      send_packet(make_header(1'b1, addresses[k]), values[k], KindWriteAny, '0, '0, tag);
+      tags.push_back(tag);
+      if (read_every != 0 && k % read_every == read_every - 1) begin
+        read_addresses.push_back(k % (2 * read_every) < read_every ? AddrDispAddr : AddrCarrierInit);
+        send_read_free(read_addresses[read_addresses.size() - 1], tag);
+        read_tags.push_back(tag);
+        reads_before.push_back(k + 1);
+      end
+    end
+    ring_drain();
+    wait_response(tags[writes - 1]);
+    ring_wait(settle_cycles);
+
+    // Replay the accepted writes: register values after each accepted prefix
+    disp_addr.push_back(expected_value[AddrDispAddr]);
+    carrier_init.push_back(expected_value[AddrCarrierInit]);
+    accepted = 0;
+    refused = 0;
+    first_refused = -1;
+    resumed = 1'b0;
+    for (int k = 0; k < writes; k++) begin
+      write_index.push_back(accepted);
+      if (outcome[tags[k]] == OutcomeNack) begin
+        refused++;
+        if (first_refused < 0) first_refused = k;
+      end else if (outcome[tags[k]] == OutcomeAck) begin
+        accepted++;
+        if (first_refused >= 0) resumed = 1'b1;
+        case (addresses[k])
+          AddrDispAddr: expected_value[AddrDispAddr] = values[k] & 32'h1ff;
+          AddrDispData: expected_value[AddrDispAddr] = (expected_value[AddrDispAddr] + 1) & 32'h1ff;
+          AddrCarrierInit: expected_value[AddrCarrierInit] = values[k] & 32'h7f;
+          default: ;
+        endcase
+        disp_addr.push_back(expected_value[AddrDispAddr]);
+        carrier_init.push_back(expected_value[AddrCarrierInit]);
+      end else begin
+        report_error($sformatf("burst %0d: write %0d got no answer", burst, k));
+      end
+    end
+    note($sformatf("burst %0d: %0d writes accepted, %0d refused, first refused write %0d", burst, accepted, refused,
+                   first_refused));
+    if ($test$plusargs("fifo_trace")) begin
+      for (int k = 0; k < writes; k++) begin
+        note($sformatf("  write %0d to %h value %h: %s, driven in ring cycle %0d", k, addresses[k], values[k],
+                       outcome[tags[k]] == OutcomeAck ? "accepted" : "refused", tag_cycle[tags[k]]));
+      end
+    end
+
+    // Check that the FIFO filled and drained
+    if (outcome[tags[0]] != OutcomeAck) report_error($sformatf("burst %0d: first write refused with the FIFO empty", burst));
+    if (refused == 0) report_error($sformatf("burst %0d: %0d back-to-back writes and none refused", burst, writes));
+    if (!resumed) report_error($sformatf("burst %0d: no write accepted after the first refusal", burst));
+
+    // Each read must show an accepted prefix no shorter than the last one seen and no longer than
+    // the writes sent before it
+    prefix = 0;
+    for (int r = 0; r < read_tags.size(); r++) begin
+      value = answer[read_tags[r]];
+      limit = write_index[reads_before[r] - 1] + (outcome[tags[reads_before[r] - 1]] == OutcomeAck ? 1 : 0);
+      found = -1;
+      if (outcome[read_tags[r]] != OutcomeAck) begin
+        report_error($sformatf("burst %0d: read %0d refused", burst, r));
+        continue;
+      end
+      for (int j = prefix; j <= limit && found < 0; j++) begin
+        if (read_addresses[r] == AddrDispAddr && disp_addr[j] == value) found = j;
+        if (read_addresses[r] == AddrCarrierInit && carrier_init[j] == value) found = j;
+      end
+      if (found < 0) begin
+        report_error($sformatf("burst %0d: read %0d of %h returned %h, which no in-order prefix of accepted writes %0d to %0d gives",
+                               burst, r, read_addresses[r], value, prefix, limit));
+      end else begin
+        prefix = found;
+      end
+    end
+
+    // Check the final values
+    expect_register(AddrDispAddr, expected_value[AddrDispAddr]);
+    expect_register(AddrCarrierInit, expected_value[AddrCarrierInit]);
   endtask

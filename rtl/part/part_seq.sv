@@ -58,10 +58,10 @@ module part_seq #(
   localparam int BEATS = 128 / LANES;
   localparam int WORD_BEATS = 8 / LANES;
 
-  // Lead from the first depth read to the output pin: 4 feed stages, 6 output
+  // Lead from the first depth read to the output pin: 4 feed stages, 7 output
   // stages and the pin register, plus the beat fill and the engine, which
   // together take LANES cycles for each step of its latency.
-  localparam int DEPTH_LEAD = LANES * DEPTH_LATENCY + 11;
+  localparam int DEPTH_LEAD = LANES * DEPTH_LATENCY + 12;
   localparam int DEPTH_TIME = WINDOW_TIME - DEPTH_LEAD;
 
   localparam logic [1:0] KIND_NONE = 2'd0;

@@ -39,6 +39,10 @@ module twiddle #(
   logic signed [16:0]     factor_difference;
   logic [31:0]            factor_value;
   logic signed [16:0]     factor_value_sum;
+  logic                   nibble_valid;
+  logic [3:0][21:0]       common_nibble;
+  logic [3:0][20:0]       real_nibble;
+  logic [3:0][20:0]       imag_nibble;
   logic                   product_valid;
   logic [25:0]            common_low;
   logic [24:0]            common_high;
@@ -110,13 +114,15 @@ module twiddle #(
     if (!rst_n) begin
       exponent_valid <= 1'b0;
       factor_valid <= 1'b0;
+      nibble_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
       window_valid <= 1'b0;
     end else begin
       exponent_valid <= serial_valid;
       factor_valid <= exponent_valid;
-      product_valid <= factor_valid;
+      nibble_valid <= factor_valid;
+      product_valid <= nibble_valid;
       sum_valid <= product_valid;
       window_valid <= sum_valid;
     end
@@ -140,15 +146,29 @@ module twiddle #(
 
   // Multiply with three products
   // w (x + y) - y (w + v) and w (x + y) + x (v - w) are exact rearrangements
-  // of x w - y v and x v + y w. Each product is formed as two halves of the
-  // factor operand and added in the next stage, to keep a stage within the period.
+  // of x w - y v and x v + y w. Each product is formed from four-bit slices of
+  // the factor operand, added in pairs in the next stage and in full in the
+  // stage after, because a byte-wide slice still missed the period after
+  // placement.
   always_ff @(posedge clk) begin
-    common_low <= 26'(factor_value_sum * $signed({1'b0, factor_real[7:0]}));
-    common_high <= 25'(factor_value_sum * $signed(factor_real[15:8]));
-    real_low <= 26'($signed(factor_value[31:16]) * $signed({1'b0, factor_sum[7:0]}));
-    real_high <= 26'($signed(factor_value[31:16]) * $signed(factor_sum[16:8]));
-    imag_low <= 26'($signed(factor_value[15:0]) * $signed({1'b0, factor_difference[7:0]}));
-    imag_high <= 26'($signed(factor_value[15:0]) * $signed(factor_difference[16:8]));
+    for (int slice = 0; slice < 3; slice++) begin
+      common_nibble[slice] <= 22'(factor_value_sum * $signed({1'b0, factor_real[4*slice +: 4]}));
+      real_nibble[slice] <= 21'($signed(factor_value[31:16]) * $signed({1'b0, factor_sum[4*slice +: 4]}));
+      imag_nibble[slice] <= 21'($signed(factor_value[15:0]) * $signed({1'b0, factor_difference[4*slice +: 4]}));
+    end
+    common_nibble[3] <= 22'(factor_value_sum * $signed(factor_real[15:12]));
+    real_nibble[3] <= 21'($signed(factor_value[31:16]) * $signed(factor_sum[16:12]));
+    imag_nibble[3] <= 21'($signed(factor_value[15:0]) * $signed(factor_difference[16:12]));
+  end
+
+  // Add the slices in pairs
+  always_ff @(posedge clk) begin
+    common_low <= 26'($signed(common_nibble[0])) + (26'($signed(common_nibble[1])) <<< 4);
+    common_high <= 25'($signed(common_nibble[2])) + (25'($signed(common_nibble[3])) <<< 4);
+    real_low <= 26'($signed(real_nibble[0])) + (26'($signed(real_nibble[1])) <<< 4);
+    real_high <= 26'($signed(real_nibble[2])) + (26'($signed(real_nibble[3])) <<< 4);
+    imag_low <= 26'($signed(imag_nibble[0])) + (26'($signed(imag_nibble[1])) <<< 4);
+    imag_high <= 26'($signed(imag_nibble[2])) + (26'($signed(imag_nibble[3])) <<< 4);
   end
 
   // Add the halves with the rounding constant
