@@ -300,42 +300,59 @@ Floorplan
 
    * - item
      - derivation
-     - value
+     - plan
+     - measured (run p3, t2)
    * - partition macro area
      - 16 x 16.72 x 84 + 14.63 x 6
      - 22,560 um2
+     - 22,560 um2
    * - partition standard cells
-     - 26,000 cells at about 0.13 um2
+     - synthesized cell area, plus the scan flops' growth
      - about 3,400 um2
-   * - partition core at 46%
-     - (22,560 + 3,400) / 0.46
-     - about 57,000 um2, 245 x 234 um
+     - 9,270 + 574 um2
+   * - partition outline at 46%
+     - (macros + cells x 1.04 + taps) / 0.46, shaped so that the die is
+       twice as wide as tall
+     - 245 x 234 um
+     - 274.3 x 263.8 um
+   * - logic band
+     - core height less two 84 um tiers and their gaps
+     - about 60 um
+     - 90.4 um
    * - die width
-     - 4 x 245 + 3 x 12
+     - 4 partitions + 3 channels of 12 um
      - 1,016 um
+     - 1,133.3 um
    * - die height
-     - 2 x 234 + 30 (spine) + 8 (north strip)
+     - 2 partitions + 30 um spine + north strip
      - 506 um
+     - 565.7 um
+   * - north strip
+     - (H_A + 30 + H_B + 2) / 0.97 - 2 H_A - 30, rounded up to a row
+     - 8 um
+     - 8.1 um
 
 The floorplan scripts derive the partition outline from the measured cell
 area, the macro area and the utilization target, and the die from the
-partition outline, so the values above are the plan's estimates.
+partition outline. The synthesized partition is about 2.9 times the plan's
+cell estimate (``runs/s1-s2-sizing.rst``), so every size above grew with
+it, and the die keeps its 2:1 aspect.
 
 The eight partitions stand in two rows of four with 12 um channels between
-the columns. The north row is mirrored about the x axis, so that every
-partition's pins face the spine between the rows. The spine, about 30 um
-high, holds the top logic and its buses. The samples enter at its west end
-and the combine sits at its east end. An 8 um strip above the north row is
-kept free for revision B.
+the columns. A partition's pins lie on its south edge. The south row is
+mirrored about the x axis, so that the pins of both rows face the spine
+between them. The spine, 30 um high, holds the top logic and its buses. The
+samples enter at its west end and the combine sits at its east end. The
+strip above the north row is kept free for revision B.
 
-Inside a partition a logic band lies along the spine edge. It holds the
+Inside a partition a logic band lies along the pin edge. It holds the
 pins, the engine, the multipliers and the dispersion macro. The eight
 working-memory banks form the tier next to the band, so that the read path
 of the depth phase stays short, and the eight corner-turn banks form the far
-tier. Macros stand in mirrored pairs whose pin edges face a shared channel.
-The macros block M1 to M4, so buses to the far tier cross the near tier on
-M5 and M6. The band's height is what remains of the outline after the two
-tiers and their halos, about 60 um in revision A.
+tier. Macros stand in mirrored pairs whose pin edges face a shared channel,
+and soft blockages keep the placer from filling those channels. The macros
+block M1 to M4, so buses to the far tier cross the near tier on M5 and M6.
+The band's height is what remains of the outline after the two tiers.
 
 Power
 -----
@@ -354,12 +371,12 @@ Revision B
 ----------
 
 After sign-off of revision A the north 3% of the block's height goes to the
-volume engine. The reduced outline is 0.97 x 506 = 490.8 um tall. The
+volume engine. The reduced outline is 0.97 times the revision A die height. The
 synthesized netlists stay as they are. The partition is hardened again at
-48% utilization, which makes it about 13 um shorter at the same width, and
+48% utilization, which makes it about 11 um shorter at the same width, and
 the channels shrink to 10 um. The spine keeps its place, so the west, east
 and south pins keep their positions and the south row's spine edges stay
-where they are, while the north row moves down. At 48% the north row ends
-near 485 um, inside the reduced outline. The north strip of revision A is
-recomputed at RTL freeze from measured areas, as 3% of the die height less
-the partition's loss of height, plus about 2 um.
+where they are, while the north row moves down and ends inside the reduced
+outline. The north strip of revision A is
+recomputed from the measured areas by the floorplan script, as 3% of the die
+height less the partition's loss of height, plus about 2 um.

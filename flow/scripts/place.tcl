@@ -1,0 +1,84 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $scripts scan_stitch.tcl]
+
+read_timing slow
+read_stage 3_pdn.odb
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set start [clock seconds]
+
+# Give every tie load its own tie cell
+foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
+  if {[regexp {^TIE(HI|LO)} $master -> kind]} {
+    repair_tie_fanout [lindex [get_lib_pins */$master/[expr {$kind eq "HI" ? "H" : "L"}]] 0]
+  }
+}
+
+# Place globally, driven by timing
+# One timing pass is kept, because each pass repairs the whole netlist and
+# takes minutes at this size.
+global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $timing_overflow
+puts "place: global placement done in [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+stitch_scan_chains $scan_chains $scan_first [file join $build scan_chains.txt]
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+puts "place: design repair done in [expr {[clock seconds] - $start}] s"
+
+# Repair setup at the slow corner
+# Only the worst share of the failing endpoints is worked on here, since the
+# tree changes every path and timing is repaired again after it.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -skip_last_gasp
+detailed_placement
+optimize_mirroring
+puts "place: timing repair done in [expr {[clock seconds] - $start}] s"
+
+# Check and connect the new cells
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report timing, utilization and cells
+set report [open [file join $build 4_place.rpt] w]
+set core [$block getCoreArea]
+set used 0.0
+set cells 0
+set flavour_counts [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+    incr cells
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+      dict incr flavour_counts $flavour
+    }
+  }
+}
+set lines [list \
+  [format "worst setup slack %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]] \
+  [format "total negative slack %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]] \
+  [format "utilization %.2f%%" [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]] \
+  [format "cells %d (LVT %d, SLVT %d, RVT %d)" $cells [dict get $flavour_counts L] [dict get $flavour_counts SL] [dict get $flavour_counts R]] \
+  [format "runtime %d s" [expr {[clock seconds] - $start}]]]
+foreach line $lines {
+  puts "place: $line"
+  puts $report $line
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -format end > [file join $build 4_place.paths.rpt]
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> [file join $build 4_place.paths.rpt]
+
+write_db [file join $build 4_place.odb]
+stage_picture 4_place

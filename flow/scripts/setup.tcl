@@ -1,0 +1,109 @@
+# Stage setup
+
+# Read the environment
+foreach name {LEVEL REV BUILD} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set: run a stage as LEVEL=part|top REV=a|b BUILD=folder openroad -exit SCRIPT"
+  }
+}
+set level $::env(LEVEL)
+set rev $::env(REV)
+set build [file normalize $::env(BUILD)]
+if {$level ni {part top} || $rev ni {a b}} {
+  error "LEVEL must be part or top and REV a or b, not $level and $rev"
+}
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set scripts [file join $root flow scripts]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform [file join $flow_home platforms asap7]
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+}
+source [file join $root flow settings ${level}_${rev}.tcl]
+puts "setup: $design, level $level, revision $rev, build $build"
+
+# Kit files
+set flavours {R L SL}
+set memories {fakeram_256x128 fakeram7_64x28}
+set corner_tags {slow SS typical TT fast FF}
+
+proc read_physical {} {
+  global platform flavours memories level part_views
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach memory $memories {
+    read_lef $platform/lef/$memory.lef
+  }
+  if {$level eq "top"} {
+    read_lef [file join $part_views froct_part.lef]
+  }
+}
+
+proc liberty_files {corner} {
+  global platform flavours memories level part_views corner_tags
+  set tag [dict get $corner_tags $corner]
+  set files {}
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_$date.lib.gz
+    }
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+  foreach memory $memories {
+    lappend files $platform/lib/NLDM/$memory.lib
+  }
+  if {$level eq "top"} {
+    lappend files [file join $part_views froct_part_$corner.lib]
+  }
+  return $files
+}
+
+proc read_timing {corner} {
+  global platform
+  source $platform/liberty_suppressions.tcl
+  foreach file [liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+proc read_stage {name} {
+  global build
+  set file [file join $build $name]
+  if {![file exists $file]} {
+    error "$file is missing: run the previous stage first"
+  }
+  read_db $file
+}
+
+proc read_constraints {} {
+  global root sdc_file platform
+  read_sdc [file join $root $sdc_file]
+  source $platform/setRC.tcl
+}
+
+# Write a stage picture
+# The picture comes from a GUI session of its own, so that the stage itself runs without a display.
+proc stage_picture {stage} {
+  global build scripts
+  set database [file join $build $stage.odb]
+  set image [file join $build $stage.png]
+  if {[catch {
+    exec env PICTURE_DB=$database PICTURE_PNG=$image \
+      openroad -no_splash -exit [file join $scripts picture.tcl] >& [file join $build $stage.picture.log]
+  } message]} {
+    puts "picture: $image not written ($message)"
+  } else {
+    puts "picture: $image"
+  }
+}
+
+# Microns of a database length
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}

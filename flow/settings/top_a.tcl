@@ -1,0 +1,68 @@
+# Top settings, revision A
+
+set design froct
+set sdc_file constraints/froct.func.sdc
+
+# Partition views
+# The abstract, the timing models and the outline come from the partition's build folder.
+if {[info exists ::env(PART_VIEWS)]} {
+  set part_views $::env(PART_VIEWS)
+} else {
+  set part_views [file join [file dirname $build] part]
+}
+
+# Floorplan
+# Revision A sets the die width and the spine, and both revisions keep them.
+set reference_channel 12.0
+set channel 12.0
+set spine 30.0
+set strip_guard 2.0
+set reduced_share 0.97
+set core_margin {0.432 0.54}
+
+# Pins
+set spine_pin_margin 1.0
+set side_pin_layers {M4 M6}
+set ring_pin_layer M7
+set ring_pin_pitch 0.64
+set channel_pin_layer M5
+set control_pin_pitch 0.96
+set scan_pin_layer M7
+set scan_pin_pitch 0.64
+set scan_pin_offset 20.0
+set top_scan_offset 8.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_halo 0.54
+set row_min_width 6.0
+
+# Power grid
+# Bumps sit on the M9 straps, each rail's every bump_pitch in both directions.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_layers {M5 M6}
+set upper_layers {M7 M8 M9}
+set strap_width {M5 0.12 M6 0.288 M7 0.544 M8 1.6 M9 1.6}
+set strap_spacing {M5 0.072 M6 0.096 M7 9.456 M8 23.4 M9 23.4}
+set strap_pitch {M5 5.4 M6 5.4 M7 20.0 M8 50.0 M9 50.0}
+set strap_offset {M5 0.3 M6 0.513 M7 5.0 M8 12.5 M9 12.5}
+set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
+set bump_pitch 50.0
+set supply_pin_layer M9
+set bump_points {-6.0 -3.0 0.0 3.0 6.0}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+
+# Placement
+set place_density 0.55
+set timing_overflow {30}
+set repair_tns 20
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC*}
+set scan_chains 8
+set scan_first 64
+set setup_margin 0

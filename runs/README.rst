@@ -1,0 +1,142 @@
+Runs
+====
+
+Each row is one run of a flow stage on the full-size design. Times are
+wall-clock on the 15-core build machine with the thread count given. Setup
+slack is at the slow corner (SS, 0.63 V, 100 C) with 27 ps of uncertainty
+and 5% derates, before the clock tree (ideal clocks). A short record of each
+run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - s1
+     - partition, ``LANES`` = 2
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 99,957
+     - 12,248
+   * - s2
+     - partition, ``LANES`` = 1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 75,588
+     - 9,269
+   * - s3
+     - top, with the six combine delay stages
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,264
+     - 3,649
+   * - p1
+     - partition, ``LANES`` = 2
+     - placement and repair
+     - -45.8
+     - -1,154
+     - not run
+     - not run
+     - not run
+     - 104,387
+     - n/a
+   * - p2
+     - partition, ``LANES`` = 1
+     - placement and repair
+     - -44.9
+     - -354
+     - not run
+     - not run
+     - not run
+     - 78,001
+     - n/a
+   * - p3
+     - partition, ``LANES`` = 1
+     - placement and repair
+     - -30.5
+     - -244
+     - not run
+     - not run
+     - not run
+     - 78,965
+     - n/a
+   * - p4
+     - partition, ``LANES`` = 1, RTL of the constant-slice fix
+     - placement and repair
+     - -17.8
+     - -145
+     - not run
+     - not run
+     - not run
+     - 78,493
+     - n/a
+   * - t1
+     - top, first floorplan, top RTL before the combine split
+     - placement and repair
+     - -841
+     - -64,609
+     - not run
+     - not run
+     - not run
+     - 32,970
+     - n/a
+   * - t3
+     - top on the p3 abstract
+     - placement and repair
+     - -378.9
+     - -23,471
+     - not run
+     - not run
+     - not run
+     - 25,441
+     - n/a
+
+   * - t4
+     - top on the p4 abstract, with the merge, reset and scan fixes
+     - placement and repair
+     - -100.6
+     - -3,328
+     - not run
+     - not run
+     - not run
+     - 25,976
+     - n/a
+
+"not run" means that the stage that measures the figure has not been
+reached. Hold, overflow and DRC are measured after the clock tree and
+routing.
+
+.. list-table:: Sources of each run
+   :header-rows: 1
+
+   * - run
+     - RTL and scripts
+   * - s1, p1
+     - the first RTL, with ``LANES`` = 2, before commit d437b70
+   * - s2, s3, p3, t1
+     - commit d437b70
+   * - p4, t3
+     - commit f3f346d
+   * - t4
+     - commit d8fe376, with the functional-mode scan exceptions of the
+       commit that adds the flow

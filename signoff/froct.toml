@@ -1,0 +1,156 @@
+# Rakvere-FROCT top-level sign-off
+include = "signoff/froct.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/froct.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/froct.shift.sdc"]
+
+# Port budgets beyond the specification's
+# Scan ports get the partition's spine budget in the functional mode, and
+# every chain gets 4 ns in shift. The other ports keep their functional
+# budgets in shift.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.490]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "vol_*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+load_ff = 4.0
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_id*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4.0
+
+# Clocks, resets and test controls have a driver and no budget.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "froct_part"
+lef = "build/part/froct_part.lef"
+gds = "build/part/6_final.gds"
+lib = { slow = "build/part/froct_part_slow.lib", typical = "build/part/froct_part_typical.lib", fast = "build/part/froct_part_fast.lib" }
+model = [
+  "rtl/common/froct_cos_pkg.sv",
+  "rtl/common/sync_2ff.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/clock_gate.sv",
+  "rtl/common/sram_256x128.sv",
+  "rtl/common/sram_64x28.sv",
+  "rtl/part/xf_pkg.sv",
+  "rtl/part/xf_delay.sv",
+  "rtl/part/xf_pulse_delay.sv",
+  "rtl/part/xf_cmul.sv",
+  "rtl/part/xf_desc_read.sv",
+  "rtl/part/xf_stage_r2.sv",
+  "rtl/part/xf_stage_r4.sv",
+  "rtl/part/xf_stage_last.sv",
+  "rtl/part/xf_engine.sv",
+  "rtl/part/ct_ctrl.sv",
+  "rtl/part/sideband.sv",
+  "rtl/part/disp_mul.sv",
+  "rtl/part/wm_ctrl.sv",
+  "rtl/part/twiddle.sv",
+  "rtl/part/part_seq.sv",
+  "rtl/part/froct_part.sv",
+]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and are chained after placement, and scan_out is tied low in the RTL"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each pin asserts its reset synchronisers at once and they release it two edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers, so the tester drives both resets directly while it shifts"
+
+# Ring and core
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_write_fifo.write_gray",
+  "u_write_fifo.write_request",
+  "u_write_fifo.write_answer",
+  "u_write_fifo.read_gray",
+  "u_write_fifo.read_request",
+  "u_write_fifo.read_answer",
+  "u_ring_station.mirror_request",
+  "u_regs.mirror_acknowledge",
+]
+reason = "Gray pointers of the write FIFO, the four-phase reset handshakes of its two sides, and the mirror's request and acknowledge, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_fifo.storage", "u_regs.mirror_data"]
+reason = "a FIFO word is held from its push until the write pointer has crossed, and the mirror snapshot is held from the request until its acknowledge has crossed"
