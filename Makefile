@@ -117,6 +117,7 @@ early: part-abstract top-synth
 # The mutants take about five cores a level, and yield to the flow, which is the longer path.
 ci:
 	$(MAKE) --no-print-directory -j 3 --output-sync=line ci-bench-part ci-bench-top ci-flow
+	python3 model/test_model.py
 
 .PHONY: ci-bench-part ci-bench-top ci-flow
 ci-bench-part:
