@@ -1,0 +1,40 @@
+Mutant survivors
+================
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20; the
+partition's draw at commit f3f346d caught 27 of 30 and 17 of 20 (both with
+``signoff run ... --only mutants``). The bench changes of commit 4be3c6b
+kill partition mutant 25 as well. The survivors below stay listed until a
+test shows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - mutant
+     - why no port-level test shows it yet
+   * - top 95
+     - ``disp_mul`` ``sum_valid`` stuck at 1
+     - the extra valid re-packs held values into slots of the packing word,
+       which the next row's first values overwrite before the word is
+       written, so the working memory never changes
+   * - partition 14
+     - working-memory clock gate on the inverted clock
+     - no working-memory bank is accessed in two consecutive cycles, so the
+       early read data is never used
+   * - partition 24
+     - an extra buffer-0 read while an odd frame is read laterally
+     - the extra read disturbs no capture data; frame gaps of 6,000 to
+       6,003 cycles, which cover all four sample phases, all pass
+   * - partition 94
+     - the held table write stays pending
+     - it rewrites the value that the entry already holds
+   * - partition 101 and 107
+     - corner-turn and engine clock-gate enables stuck or inverted during
+       reset
+     - they change only when the clocks run, and the core reset in
+       mid-window followed by checked frames passes
+
+The partition's draw was not rerun after commit 4be3c6b, which also
+changed the depth twiddle, so its list can change in the next CI run.
