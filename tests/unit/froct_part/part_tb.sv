@@ -174,7 +174,7 @@ module part_tb;
     int part;
     longint hold_off;
     if (!$value$plusargs("vectors=%s", vectors)) begin
-      vectors = "/var/cache/froct/part/vectors";
+      vectors = "build/unit/part/vectors";
     end
     if (!$value$plusargs("part=%d", part)) begin
       part = 0;

@@ -10,7 +10,7 @@ lanes_list=${*:-1 2 4}
 parts="0 3 6"
 
 # Build in the partition's cache folder, with 4 threads at most
-build=${PART_BUILD:-/var/cache/froct/part}
+build=${PART_BUILD:-$root/build/unit/part}
 
 # Packages first, then the engine, the units and the models
 sources=("$root/rtl/common/froct_cos_pkg.sv")

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-BUILD = pathlib.Path(os.environ.get("XF_BUILD", "/var/cache/froct/engine"))
+BUILD = pathlib.Path(os.environ.get("XF_BUILD", ROOT / "build" / "unit" / "xf_engine"))
 SOURCES = [
     "rtl/common/froct_cos_pkg.sv",
     "rtl/part/xf_pkg.sv",
