@@ -2,11 +2,12 @@ Mutant survivors
 ================
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20; the
-partition's draw at commit f3f346d caught 27 of 30 and 17 of 20 (both with
-``signoff run ... --only mutants``). The bench changes of commit 4be3c6b
-kill partition mutant 25 as well. The survivors below stay listed until a
-test shows them.
+logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20. At
+commit 97b6ff5 the partition's draw caught 28 of 30 and 17 of 20 (both
+with ``signoff run ... --only mutants``). The survivors below stay listed
+until a test shows them. Their numbers are those of the partition's draw at
+commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
+23, 102 and 108.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,3 @@ test shows them.
        reset
      - they change only when the clocks run, and the core reset in
        mid-window followed by checked frames passes
-
-The partition's draw was not rerun after commit 4be3c6b, which also
-changed the depth twiddle, so its list can change in the next CI run.
