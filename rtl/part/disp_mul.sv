@@ -223,8 +223,13 @@ module disp_mul #(
     row_beat <= sum_beat;
   end
 
+  // Checks hold from the first clock edge that sees the reset: before it the
+  // registers keep their power-up values (a gate-level run starts them at random).
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the row order against the engine's tag
-  row_tag: assert property (@(posedge clk) disable iff (!rst_n)
+  row_tag: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(inverse_take && inverse_first) || (inverse_tag == row[1:0]));
 
 endmodule

@@ -344,16 +344,21 @@ module part_seq #(
   assign engine_inverse = (kind_pipe[3] == KIND_INVERSE);
   assign engine_tag = tag_pipe[3];
 
+  // Checks hold from the first clock edge that sees the reset: before it the
+  // registers keep their power-up values (a gate-level run starts them at random).
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check that the lateral phase has ended when the moments leave
-  lateral_before_moments: assert property (@(posedge clk) disable iff (!rst_n)
+  lateral_before_moments: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(estimate_valid && (estimate_beat == 2'd0)) || (state == SEQ_IDLE));
 
   // Check that the depth phase finds the engine free
-  depth_after_lateral: assert property (@(posedge clk) disable iff (!rst_n)
+  depth_after_lateral: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !depth_event || (state == SEQ_IDLE));
 
   // Check that the depth results reach the pins exactly in the window
-  window_on_time: assert property (@(posedge clk) disable iff (!rst_n)
+  window_on_time: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     window_valid == (process_run && (process_time >= 16'(WINDOW_TIME - 1)) && (process_time < 16'(WINDOW_TIME - 1 + WINDOW_CYCLES))));
 
 endmodule

@@ -226,12 +226,17 @@ module sideband #(
     end
   end
 
+  // Checks hold from the first clock edge that sees the reset: before it the
+  // registers keep their power-up values (a gate-level run starts them at random).
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check that the held value is squared before the next beat with bins 1 to 63
-  spare_free: assert property (@(posedge clk) disable iff (!rst_n)
+  spare_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(spare_valid && relevant_beat));
 
   // Check the row order against the engine's tag
-  row_tag: assert property (@(posedge clk) disable iff (!rst_n)
+  row_tag: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(forward_take && forward_first) || (forward_tag == row[1:0]));
 
 endmodule

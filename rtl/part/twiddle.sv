@@ -185,8 +185,13 @@ module twiddle #(
     window_value[31:16] <= saturate(imag_sum);
   end
 
+  // Checks hold from the first clock edge that sees the reset: before it the
+  // registers keep their power-up values (a gate-level run starts them at random).
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // Check the sweep order against the engine's tag
-  sweep_tag: assert property (@(posedge clk) disable iff (!rst_n)
+  sweep_tag: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(depth_take && depth_first) || (depth_tag == sweep));
 
 endmodule

@@ -285,9 +285,14 @@ module xf_engine #(
     end
   end
 
-  whole_transform: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks hold from the first clock edge that sees the reset: before it the
+  // registers keep their power-up values (a gate-level run starts them at random).
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  whole_transform: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(step && (input_left != '0)) || (in_valid && !in_first));
-  first_beat: assert property (@(posedge clk) disable iff (!rst_n)
+  first_beat: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(step && (input_left == '0) && in_valid) || in_first);
 
 endmodule

@@ -33,8 +33,13 @@ module xf_pulse_delay #(
     end
   end
 
+  // Checks hold from the first clock edge that sees the reset: before it the
+  // registers keep their power-up values (a gate-level run starts them at random).
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // At most one pulse may be pending
-  single_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  single_pending: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(step && pulse_in && busy) || (remaining == '0));
 
 endmodule
