@@ -46,7 +46,7 @@ if {$level eq "part"} {
 
   # Reach the partitions' M6 pins from M7
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells froct_part \
-    -halo [lrepeat 4 $tap_halo]
+    -halo $grid_halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 }
 

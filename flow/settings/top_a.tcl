@@ -38,6 +38,12 @@ set tap_halo 0.54
 set row_min_width 6.0
 
 # Power grid
+# The top's straps keep this far from the partitions (left, bottom, right and
+# top of the partition's own frame; both rows face the spine with their
+# bottom edge). With the rows' 0.54 um on every side, the vias to the
+# spine's edge rails fell inside it and left those rails unfed (run t9:
+# IR drop 195% at the spine's south row).
+set grid_halo {0.54 0.27 0.54 0.54}
 # Bumps sit on the M9 straps, each rail's every bump_pitch in both directions.
 set rail_width 0.018
 set rail_pitch 0.54
