@@ -1,5 +1,15 @@
 # Scan chain stitching
 
+# Instance that drives a net, or "" if none does
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
 # Clock port that a clock pin hangs from, through buffers and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -9,12 +19,7 @@ proc clock_source {iterm} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -26,6 +31,25 @@ proc clock_source {iterm} {
       return ""
     }
     set net [$input getNet]
+  }
+  return ""
+}
+
+# Flop that drives a pin through buffers and inverters, or "" if none does
+proc data_source_flop {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
@@ -91,20 +115,26 @@ proc stitch_scan_chains {chains first_chain chain_file} {
   puts "scan stitch: [join [lmap {clock flops} $domains {format "%d flops on %s" [llength $flops] $clock}] {, }]"
 
   # Find synchroniser first stages
-  # A flop whose D comes straight from a flop of another clock must not end a chain.
+  # A flop whose D comes from a flop of another clock, directly or through
+  # buffers and inverters, must not end a chain. The source may be a flop
+  # without scan (one with an asynchronous reset); every flop's QN reaches
+  # other flops through an inverter (run t9: chain 71 ended on such a stage).
   set first_stages [dict create]
   dict for {inst source} $domain_of {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
+    set driver [data_source_flop [$inst findITerm D]]
+    if {$driver eq ""} {
       continue
     }
-    foreach pin [$net getITerms] {
-      set driver [$pin getInst]
-      if {[$pin isOutputSignal] && [dict exists $domain_of $driver] && [dict get $domain_of $driver] ne $source} {
-        dict set first_stages $inst 1
-      }
+    if {[dict exists $domain_of $driver]} {
+      set driver_clock [dict get $domain_of $driver]
+    } else {
+      set driver_clock [clock_source [$driver findITerm CLK]]
+    }
+    if {$driver_clock ne $source} {
+      dict set first_stages $inst 1
     }
   }
+  puts "scan stitch: [dict size $first_stages] synchroniser first stages kept off the chain ends"
 
   # Share out the chains
   # The last chain takes the second clock, if there is one, and the rest share the main clock.
