@@ -137,6 +137,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers, so the tester drives both resets directly while it shifts"
 
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "with scan_en and test_mode held at 0, scan_in reaches only the unselected inputs of the partitions' scan multiplexers, so the functional SDC cuts its setup paths (a setup false path)"
+
 # Ring and core
 [[crossing]]
 scheme = "synchroniser"
