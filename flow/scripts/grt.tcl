@@ -24,7 +24,7 @@ puts "grt: routed in [expr {[clock seconds] - $start}] s"
 
 # Repair on the routes' parasitics
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin [expr {[info exists grt_slew_margin] ? $grt_slew_margin : $slew_margin}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion

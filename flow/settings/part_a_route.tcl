@@ -17,8 +17,16 @@ set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_leaf_quantile 1.0
 set clock_leaf_split 1
 
-# Slew repair before routing keeps this share of the limit in hand, in percent
+# Slew repair before routing keeps this share of the limit in hand, in percent,
+# after the tree and after global route. p7 kept 20 at both and left 15 pins
+# up to 339.8 ps on extracted wires (limit 320): long nets from small gates,
+# routed up to a third above the 256 ps that the margin had held them to.
+# A margin of 30 after the tree (run p8's first tries) stopped repair_timing
+# with [CRITICAL ODB-0445] (no undo for a non-default rule), and without the
+# tree's non-default rule its setup repair ended at -47 ps (p7: -0.5 ps), so
+# the wider margin applies at global route only, on the routes' parasitics.
 set slew_margin 20
+set grt_slew_margin 30
 
 # ECO on the routed database
 # Threshold-voltage swaps until every setup path has this margin in ps (see
