@@ -390,7 +390,8 @@ partition and 99.7% and 98.9% at the top, and the four-state reset check
 passes. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, and the commit message gives it.
 
-The changes made since the freeze are all in the top, and none moves a
+The changes made since the freeze are in the top, except the partition's
+assertion enables (commit 24a94f1), which change no logic; none moves a
 register stage on the data path, so the latency stays at 53,248 cycles.
 
 .. list-table:: RTL changes after the freeze
@@ -417,10 +418,21 @@ register stage on the data path, so the latency stays at 53,248 cycles.
      - the gate, high in the tree, is clocked 480 ps ahead of its 2,468
        registers, and its enable, an OR of registers along the spine,
        missed by 376 ps after global route (run t8)
+   * - 24a94f1
+     - the partition's assertions are disabled until a flag, set at the
+       first clock edge that sees the module's reset, is on; the flag
+       feeds only assertions
+     - the top's gate-level runs of the whole sign-off run of t9 all
+       stopped on ``window_on_time`` in ``u_part_seq`` at time 0 or the
+       first edge: they start the partitions' RTL registers at random,
+       before the top's reset pipeline reaches them
 
-The partition's RTL is unchanged since the freeze. Its layout of run p5,
+The partition's logic is unchanged since the freeze. Its layout of run p5,
 however, was built from the netlist of run p4, which predates commit
 4be3c6b (the depth twiddle sliced into four-bit products, and the depth
 phase one cycle earlier): the final netlist of p5 has no
 ``u_twiddle.common_nibble`` register. Run p6 rebuilds the partition from
-synthesis of the frozen RTL.
+synthesis of the frozen RTL. The flag of 24a94f1 changes no logic, but
+synthesis maps the partition differently with it (other cell choices and
+names than p7's netlist), so run p8 rebuilds the partition from synthesis
+again.
