@@ -13,7 +13,19 @@ set clock_cluster_diameter 50
 # partition's internal insertion delay: 537 ps of setup and 222 ps of hold
 # missed. A chain on each of the tree's 171 register branches ran out of hold
 # buffers.
-set clock_tree_args {-dont_use_dummy_load -no_obstruction_aware}
+# The register tree has a buffer at least every 80 um, and no non-default
+# rule (double spacing), which the wire estimate that balances the tree does
+# not model; registers on nets that also feed the tree get a leaf of their
+# own. On t10's placement with estimated wires, t9's settings left the port
+# registers up to 75.6 ps from the mean at SS, and registers behind the
+# combine's gate up to 131 ps early (setup -34.6 ps); with these, the port
+# registers came within 8.1 ps at SS and 23.6 ps at FF, and every register
+# within -44 to +21 ps at SS. Routed t9 had shown its long branches 70 ps
+# faster than estimated, with less capacitance on their long nets than the
+# estimate gives (11.2 against 19.1 fF on one): shorter segments leave the
+# wires a smaller share of the delay.
+set clock_tree_args {-dont_use_dummy_load -no_obstruction_aware -apply_ndr none -distance_between_buffers 80}
+set clock_leaf_split 1
 set block_clock_port clk
 set block_master froct_part
 set clock_delay_cell BUFx4_ASAP7_75t_L
