@@ -33,6 +33,35 @@ proc allow_hold_cells {} {
   unset_dont_use $hold_cells
 }
 
+# Keep repair off the built clock tree
+# Repair after global route swapped 138 of the top's 1,590 tree buffers and
+# delay cells to SLVT (run t10's first global route), which undid the
+# leaves' balance: the combine's enable register came 98 ps ahead of the
+# mean and its setup from the partitions missed by 82 ps. Every instance that
+# drives a clock net, and the net, is set dont_touch; registers and blocks
+# are sinks and stay free.
+proc hold_clock_tree {} {
+  set nets 0
+  set cells 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set_dont_touch [get_nets [$net getName]]
+    incr nets
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          set_dont_touch [get_cells [$inst getName]]
+          incr cells
+        }
+      }
+    }
+  }
+  puts "clock tree: $nets nets and $cells driving cells held from repair"
+}
+
 # Report setup and hold over both corners into a stage report
 proc report_stage {stage start} {
   global build

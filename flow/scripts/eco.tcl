@@ -224,6 +224,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+if {[info exists clock_dont_touch] && $clock_dont_touch} {
+  hold_clock_tree
+}
 global_route -start_incremental
 allow_hold_cells
 # Slew and capacitance first, on the extracted wires that placement only estimated

@@ -23,6 +23,9 @@ global_route -congestion_iterations 100 -congestion_report_file $congestion -all
 puts "grt: routed in [expr {[clock seconds] - $start}] s"
 
 # Repair on the routes' parasitics
+if {[info exists clock_dont_touch] && $clock_dont_touch} {
+  hold_clock_tree
+}
 estimate_parasitics -global_routing
 repair_design -slew_margin [expr {[info exists grt_slew_margin] ? $grt_slew_margin : $slew_margin}]
 global_route -start_incremental

@@ -26,6 +26,9 @@ set clock_cluster_diameter 50
 # wires a smaller share of the delay.
 set clock_tree_args {-dont_use_dummy_load -no_obstruction_aware -apply_ndr none -distance_between_buffers 80}
 set clock_leaf_split 1
+# Repair after global route and in the ECO leaves the built tree alone
+# (hold_clock_tree in flow/scripts/corners.tcl).
+set clock_dont_touch 1
 set block_clock_port clk
 set block_master froct_part
 set clock_delay_cell BUFx4_ASAP7_75t_L
