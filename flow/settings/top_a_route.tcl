@@ -47,3 +47,11 @@ set routing_adjustment {M2-M7 0.25}
 # Fill
 # Rows take the implant of the cells placed in them, so every flavour's fillers are offered.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed database
+# Threshold-voltage swaps only (see eco.tcl). t9's ECO with new wires (542
+# hold buffers at 91.4% utilization) did not converge in detailed route:
+# 94 markers after 25 iterations and about 100 minutes.
+set eco_moves vt
+set eco_setup_margin 3
+set eco_hold_margin 2
