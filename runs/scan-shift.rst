@@ -197,6 +197,22 @@ shift cycles, with no mismatch::
     top: 72 chains, 2050 shift cycles, 17 state snapshots, build 202 s, simulation 10 s
     top: PASS
 
+Both levels, p8 and t10
+-----------------------
+
+On t10's top netlist the first ``make scan-shift`` stopped at Verilator
+(``MODMISSING``): the tree stage's repair had resized the combine's clock
+gate to ``ICGx5_ASAP7_75t_SL``, and the bench had a model only for
+``ICGx1_ASAP7_75t_R``. Since commit bc68399 every other size and flavour
+of the gate that a netlist uses gets the same model. The run on the final
+netlists of p8 and t10 then shifted every chain with no mismatch, t10's
+chain 71 ending on ``u_ring_station.mirror[12]``::
+
+    part: 8 chains, 2050 shift cycles, 17 state snapshots, build 106 s, simulation 0 s
+    part: PASS
+    top: 72 chains, 2050 shift cycles, 17 state snapshots, build 176 s, simulation 4 s
+    top: PASS
+
 What was not checked
 --------------------
 

@@ -267,3 +267,34 @@ partition pins). On routed wires its registers arrive 95 ps earlier on
 average and spread over 147 ps at SS, and the partition pins come 50 to
 120 ps earlier, so the partitions' means sit 31 ps before to 40 ps after
 the top's. The top's tree is to be balanced again on the final views.
+
+Final databases of p8 and t10
+-----------------------------
+
+``make targets THREADS=2`` on the final databases of p8 (partition) and
+t10 (top, built on p7's final views, finished on p8's) ran every check.
+Floorplan, outline, channels, strip and SLVT share pass at both levels; the
+partition's clock check passes; the top's fails::
+
+    check utilization: ok, 47.82% with the tree and repair, on the 274.320 x 263.790 um outline derived at 46%, at least 45%
+    check channels: ok, widest 12.000 um, at most 12 um
+    check outline: ok, revision A die 1133.3 x 565.7 um, aspect 2.00 between 1.9 and 2.1, north strip 8.10 um, revision B north row 546.51 um under 548.71 um
+    check part: ok, 18.95% SLVT (17170 of 90607 cells, LVT 61906, RVT 11531), at most 32%
+    check top: ok, 7.02% SLVT (2817 of 40145 cells, LVT 24148, RVT 13180), at most 32%
+    check block: ok, 18.32% SLVT (140177 of 765001 cells, LVT 519396, RVT 105428), at most 32%, top and 8 partitions
+    check insertion_slow: ok, ... registers 507.0 to 567.3 ps (mean 536.9 ps), memories 500.7 to 537.8 ps, skew 66.7 ps, at most 88.9 ps
+    check insertion_fast: ok, ... registers 296.9 to 352.0 ps (mean 326.8 ps), memories 299.9 to 325.7 ps, skew 55.1 ps, at most 88.9 ps
+    check top_slow: FAIL, clock port to registers 805.0 to 938.8 ps (mean 877.1 ps), skew 133.7 ps, more than the block's 88.9 ps
+    check partitions_slow: FAIL, clock pins at 356.2 to 424.4 ps, partitions' register means 16.1 to 84.2 ps off the top's (worst u_part1), more than 10.0 ps either way
+    check block_slow: FAIL, insertion 805.0 to 991.7 ps over the top and 8 partitions, skew 186.7 ps, more than 88.9 ps
+    check top_fast: FAIL, clock port to registers 533.0 to 645.0 ps (mean 582.3 ps), skew 112.0 ps, more than the block's 88.9 ps
+    check partitions_fast: FAIL, clock pins at 257.4 to 319.9 ps, partitions' register means 1.9 to 64.4 ps off the top's (worst u_part1), more than 10.0 ps either way
+    check block_fast: FAIL, insertion 533.0 to 671.8 ps over the top and 8 partitions, skew 138.9 ps, more than 88.9 ps
+
+t10's tree came within 8.1 ps of the mean for the port registers and
+-44 to +21 ps for every register on the estimate it was balanced on
+(runs/t10-top.rst); on routed wires its registers spread over 133.7 ps at
+SS. The partitions now sit after the top's registers at both corners:
+p8's registers arrive 16 ps later inside the partition than p7's, whose
+views set the trunk's balance, and the trunk to the partition pins came
+out 26 ps later than t9's on routed wires.
