@@ -497,6 +497,127 @@ that decided something follows the table.
      - see runs/t9-top.rst
      - 36,132
      - n/a
+   * - p8
+     - partition, RTL of commit 24a94f1 (assertion flag)
+     - placement and repair
+     - +7.5
+     - 0
+     - n/a
+     - not run
+     - not run
+     - 78,225
+     - n/a
+   * - p8
+     - partition
+     - clock tree and repair
+     - +2.5
+     - 0
+     - +12.5 ps
+     - not run
+     - not run
+     - 89,464
+     - n/a
+   * - p8
+     - partition
+     - global route and repair (30% slew margin)
+     - -0.6
+     - -1
+     - +14.6 ps
+     - 0
+     - not run
+     - 90,607
+     - n/a
+   * - p8
+     - partition
+     - detailed route, 7 iterations
+     - -26.1
+     - -221
+     - +6.0 ps
+     - n/a
+     - 0 router markers
+     - 90,607
+     - n/a
+   * - p8
+     - partition
+     - ECO (36 cells to SLVT) and final
+     - -8.3
+     - -24
+     - +6.0 ps
+     - n/a
+     - 0 router markers
+     - 90,607
+     - n/a
+   * - p8
+     - partition, ``signoff run`` on the final files (FAIL: rtl, clocks; OPEN: slack, electrical)
+     - sign-off
+     - -8.3
+     - -24
+     - +6.0 ps
+     - n/a
+     - 0 (``drc`` passes)
+     - 90,607
+     - 11,539
+   * - t10
+     - top, netlist of commit b30529a (as t9), p7 final views
+     - placement and repair
+     - -20.6
+     - -74
+     - not run
+     - not run
+     - not run
+     - 26,305
+     - n/a
+   * - t10
+     - top
+     - clock tree and repair
+     - -27.5
+     - -869
+     - -2.1 ps
+     - not run
+     - not run
+     - 38,370
+     - n/a
+   * - t10
+     - top
+     - global route and repair, clock tree held
+     - -10.1
+     - -27
+     - -32.0 ps (TNS -990 ps)
+     - 0
+     - not run
+     - 40,145
+     - n/a
+   * - t10
+     - top
+     - detailed route, 7 iterations (p7 final views)
+     - -48.4
+     - -1,187
+     - -63.6 ps (TNS -5,668 ps)
+     - n/a
+     - 0 router markers
+     - 40,145
+     - n/a
+   * - t10
+     - top
+     - ECO (426 cells to SLVT) and final, p8 final views
+     - +6.5
+     - 0
+     - -63.6 ps (TNS -5,267 ps)
+     - n/a
+     - 0 router markers
+     - 40,145
+     - n/a
+   * - t10
+     - top, ``signoff run`` on the final files (OPEN: slack, clocks,
+       electrical; FAIL: ir; DRC see runs/t10-top.rst)
+     - sign-off
+     - met
+     - 0
+     - -63.6 ps at FF (424 endpoints)
+     - n/a
+     - see runs/t10-top.rst
+     - 40,145
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and
@@ -544,3 +665,13 @@ routing.
        insertion equals that of p7's tree, and built from the tree on with
        the views of p7's tree stage; the final stage takes p7's final views
        and GDS
+   * - p8
+     - commit e0020e4 (RTL of 24a94f1); ``make part-place`` for synthesis to
+       placement, then the stage scripts
+   * - t10
+     - the top netlist of commit b30529a (synthesized again at commit
+       e0020e4, the same to the byte), floorplan, grid and placement with the
+       scripts of commit e0020e4 on p7's final views, the tree with those of
+       92a156d, global and detailed route with those of 2fe7add, the ECO
+       with 8dd5e27 on p8's final views, and the final stage on p8's final
+       views and GDS

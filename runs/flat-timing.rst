@@ -328,3 +328,24 @@ register means sit 30.7 ps before to 40.1 ps after the top's
 (``runs/targets.rst``), and each such offset comes straight off the paths
 that cross the boundary. Hold flat is -35.8 ps at FF, the west input
 registers' figure at the top.
+
+p8 and t10, final netlists
+--------------------------
+
+``make flat-timing FLAT_JOBS=1`` on the final netlists and SPEF of p8 and
+t10 ran all four sessions with no unannotated net and no SPEF warning
+(about 7.5 minutes and 10 GB a session)::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from
+    func   slow        -62.9      -871.7     -39.3     -434.7       -62.9       20.2        94.0       59.3
+    func   fast        172.6         0.0     -63.6    -6793.7       258.4      -43.7       319.9       -8.9
+    shift  slow        590.0         0.0      -7.8       -9.3      4697.6       20.2      4764.2       59.3
+    shift  fast        731.5         0.0     -43.7    -2292.6      4944.9      -43.7      5075.7       -8.9
+
+Setup into the partitions is -62.9 ps flat (TNS halved from t9's), where
+the top's own sign-off, timing the partitions by p8's views, meets setup.
+p8's registers arrive 16 to 84 ps after the top's at SS
+(``runs/targets.rst``): p8's tree is 16 ps later inside than p7's, whose
+views set t10's trunk, and the trunk came out later on routed wires. Hold
+flat is -63.6 ps at FF, on the combine's own paths inside the top, as in
+the top's sign-off.
