@@ -136,6 +136,12 @@ p8's final views and GDS, printed::
       fail drop/VDD: 12.528 % (at most 2), 87.7 mV at u_part2 (709.8, 132.753)
       fail drop/VSS: 11.542 % (at most 2), 80.8 mV at u_part3 (996.12, 131.787)
 
+The deck (``drc``), the slowest check at the top, had checked 745 of its
+1,300 windows about 80 minutes after it started, when this record was
+written; at that rate it would end an hour later, past the end of the
+session. So the top's DRC, and with it the run's verdict and the levels
+and record checks, are not known for t10. t9's DRC did not finish either.
+
 Against t9's run, gatesim (the partitions' assertion flag), crossings (the
 scan_in entry and the stitch) and setup now pass, and the drop at the
 spine's edge rails (195%) is gone. What the drop shows now lies inside the
