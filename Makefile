@@ -162,9 +162,25 @@ power-sources:
 	$(MAKE) --no-print-directory top-pdn POWER_CHECK=0
 	cp $(TOP)/power_sources.toml signoff/froct.power.toml
 
-top-place: top-pdn
-	$(STAGE) place --in $(TOP)/3_pdn.odb $(PART_VIEWS) $(call PLACE_SCRIPTS,top) $(SCRIPTS)/port_cells.tcl constraints/froct.func.sdc \
-	  --out $(TOP)/4_place.odb --log $(TOP)/logs/4_place.log -- $(call physical,top,$(TOP),place)
+# The top is placed on the timing view of the partition's tree stage
+# Placement's timing-driven passes and repair on the top's deep datapaths
+# (u_depth_combine, u_carrier_merge) come out far apart on small changes of
+# the partition's arcs: on p11's final views the placement missed setup by
+# 132.6 ps, on its tree stage's by 24.4 ps (runs t15a and t15g, same netlist
+# and LEF). The tree stage's view is written from the same database on every
+# rebuild, so the top's placement repeats; the later stages read the final views.
+tree-view = $(STAGE) abstract-tree --in $(1)/5_cts.odb $(call ABSTRACT_SCRIPTS,part) constraints/froct_part.func.sdc \
+	  --out $(1)/tree_views/froct_part_slow.lib --log $(1)/logs/abstract_tree.log \
+	  -- env CORNER=slow ABSTRACT_SOURCE=5_cts VIEWS=$(1)/tree_views $(call physical,part,$(1),abstract,$(2))
+
+.PHONY: part-tree-view part-b-tree-view
+part-tree-view: part-cts
+	$(call tree-view,$(PART),a)
+
+top-place: top-pdn part-tree-view
+	$(STAGE) place --in $(TOP)/3_pdn.odb $(PART)/tree_views/froct_part_slow.lib $(call PLACE_SCRIPTS,top) $(SCRIPTS)/port_cells.tcl \
+	  $(SCRIPTS)/port_waypoints.tcl constraints/froct.func.sdc --out $(TOP)/4_place.odb --log $(TOP)/logs/4_place.log \
+	  -- $(call physical,top,$(TOP),place,a,PART_VIEWS=$(PART)/tree_views )
 
 # Revision B
 # Revision B is laid out again from revision A's synthesized netlists, which
@@ -204,9 +220,13 @@ top-b-pdn: top-b-floorplan
 	$(STAGE) pdn --in $(TOP_B)/2_floorplan.odb $(PART_B_VIEWS) $(call PDN_SCRIPTS,top) \
 	  --out $(TOP_B)/3_pdn.odb $(TOP_B)/power_sources.toml --log $(TOP_B)/logs/3_pdn.log -- $(call physical,top,$(TOP_B),pdn,b)
 
-top-b-place: top-b-pdn
-	$(STAGE) place --in $(TOP_B)/3_pdn.odb $(PART_B_VIEWS) $(call PLACE_SCRIPTS,top) $(SCRIPTS)/port_cells.tcl constraints/froct.func.sdc \
-	  --out $(TOP_B)/4_place.odb --log $(TOP_B)/logs/4_place.log -- $(call physical,top,$(TOP_B),place,b)
+part-b-tree-view: part-b-cts
+	$(call tree-view,$(PART_B),b)
+
+top-b-place: top-b-pdn part-b-tree-view
+	$(STAGE) place --in $(TOP_B)/3_pdn.odb $(PART_B)/tree_views/froct_part_slow.lib $(call PLACE_SCRIPTS,top) $(SCRIPTS)/port_cells.tcl \
+	  $(SCRIPTS)/port_waypoints.tcl constraints/froct.func.sdc --out $(TOP_B)/4_place.odb --log $(TOP_B)/logs/4_place.log \
+	  -- $(call physical,top,$(TOP_B),place,b,PART_VIEWS=$(PART_B)/tree_views )
 
 $(eval $(call closure,top-b,$(TOP_B),$(PART_B_VIEWS) $(PART_B)/6_final.gds $(SCRIPTS)/block_trunk.tcl $(SCRIPTS)/clock_gates.tcl,froct,top,b))
 

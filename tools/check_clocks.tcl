@@ -86,7 +86,24 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   }
   read_db $database
   set ::clock_tree_built 1
+
+  # Drop the driving cells at the partition
+  # Its timing views are written without them, and at the top a trunk buffer
+  # drives the clock pin. A BUFx2 on the clock port put p11's register mean
+  # 47.5 ps after the views' insertion at SS (548.9 against 501.4 ps).
+  if {$level eq "part"} {
+    set file [open $sdc r]
+    set kept [lsearch -all -inline -not -regexp [split [string map [list "\\\n" " "] [read $file]] "\n"] {^\s*set_driving_cell\M}]
+    close $file
+    set sdc $::env(CLOCK_RESULT).sdc
+    set file [open $sdc w]
+    puts $file [join $kept "\n"]
+    close $file
+  }
   read_sdc $sdc
+  if {$level eq "part"} {
+    file delete $sdc
+  }
   source $platform/setRC.tcl
   if {$parasitics eq "estimate"} {
     set_wire_rc -clock -layer $clock_wire_layer

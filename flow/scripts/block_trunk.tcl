@@ -290,17 +290,22 @@ proc block_trunk_balance {lib_file} {
   lassign [port_location $block_clock_port] x y
   set master [[ord::get_db] findMaster $clock_delay_cell]
   set block_trunk_chain 0
-  # Add cells one measured step at a time, stopping at the cell nearest the target
+
+  # Add cells one measured step at a time
+  # After the first batch, cells go in one at a time with the last cell's own
+  # delay as the step. The first cell also takes the tree off the port net,
+  # so it adds less than the rest: in t15g's tree stage it added 12.9 ps and
+  # the next three 65.5 ps, and the average step left the register tree
+  # 29.4 ps past its target.
   set reached $start
+  set step 25.0
   while {1} {
-    set per_cell [expr {$block_trunk_chain ? ($reached - $start) / $block_trunk_chain : 25.0}]
-    set count [expr {int(floor(($target - $reached) / $per_cell + 0.5))}]
+    set count [expr {int(floor(($target - $reached) / $step + 0.5))}]
     if {$count <= 0} {
       break
     }
-    if {$block_trunk_chain == 0} {
-      set count [expr {max(1, int(0.7 * $count))}]
-    }
+    set count [expr {$block_trunk_chain == 0 ? max(1, int(0.7 * $count)) : 1}]
+    set before $reached
     for {set index 0} {$index < $count} {incr index} {
       set net [clock_buffer_between $master clock_delay $block_trunk_chain $x $y $port_net $loads]
       set loads [list [[[$net getFirstOutput] getInst] findITerm A]]
@@ -308,7 +313,27 @@ proc block_trunk_balance {lib_file} {
     }
     estimate_parasitics -placement
     set reached [block_trunk_mean $pins]
+    set step [expr {max(1.0, ($reached - $before) / $count)}]
     puts [format "block trunk: %d delay cells, now at %.1f ps" $block_trunk_chain $reached]
+
+    # Take the last cell out again where it overshoots by more than it gained
+    if {$count == 1 && $reached - $target > $target - $before} {
+      set cell [$block findInst "clock_delay_[expr {$block_trunk_chain - 1}]"]
+      set output [[$cell findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $cell} {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      incr block_trunk_chain -1
+      estimate_parasitics -placement
+      set reached [block_trunk_mean $pins]
+      puts [format "block trunk: last cell taken out, %d delay cells, now at %.1f ps" $block_trunk_chain $reached]
+      break
+    }
     if {$block_trunk_chain > 60} {
       error "block trunk: 60 delay cells do not reach the target"
     }

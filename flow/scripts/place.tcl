@@ -47,6 +47,12 @@ stitch_scan_chains $scan_chains $scan_first [file join $build scan_chains.txt]
 # Buffer the ports
 buffer_ports -inputs -outputs
 
+# Give the nets of the pins in channels a buffer where the channel meets the spine
+if {[info exists port_waypoint_cell]} {
+  source [file join $scripts port_waypoints.tcl]
+  port_waypoints $port_waypoint_cell $port_waypoint_skip
+}
+
 if {$flow_effort eq "full"} {
   # Repair slew, capacitance and fanout
   estimate_parasitics -placement

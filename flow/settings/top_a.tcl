@@ -102,6 +102,12 @@ set port_logic_depth 1
 # constant, test_mode reached the reset bypass gates unbuffered in run t7.
 set place_free_test_controls 1
 
+# Pins in the channels of the south and north edges get a buffer where their
+# channel meets the spine (flow/scripts/port_waypoints.tcl); the clocks have
+# trees of their own.
+set port_waypoint_cell BUFx8_ASAP7_75t_L
+set port_waypoint_skip {clk ring_clk}
+
 # Legalization reach in sites and rows
 # Repair buffers on wires that cross a partition land over it, and the
 # nearest row can be half a partition away.

@@ -52,14 +52,16 @@ set clock_gate_enable_fanout 8
 set clock_gate_enable_span 150
 set clock_gate_enable_buffer BUFx8_ASAP7_75t_L
 # Port registers of the core clock get leaves of their own (clock_port_leaves),
-# balanced to 25 ps ahead of the other leaves. Their budgets count from the
-# mean arrival, and with about 1 ns of unshared insertion the 5% derates put
-# about 100 ps between a port register and the budget's reference: in t12's
-# tree stage, with the port leaves on the mean, hold at u_smp_in.data_q
-# stopped at -35.0 ps, repair being held back by setup. Sign-off allows the
-# port registers 44.4 ps from their mean.
+# balanced to the mean arrival of the other leaves (clock_port_offset 0). In
+# t12's tree stage, with ~1 ns of unshared insertion, hold at
+# u_smp_in.data_q stopped at -35.0 ps with the port leaves on the mean, and
+# t13 held them 25 ps ahead. Since the register tree has a repeater at least
+# every 50 um (clock_max_wire_length) and is SLVT, t14's window at global
+# route had +17.7 ps of hold, and the 25 ps offset became its sign-off misses:
+# setup -34.6 ps at u_smp_in.data_q[11] and port skew 60.3 ps against 44.4 ps
+# at SS, u_smp_in.frame_q 60.3 ps before the mean.
 set clock_port_patterns {smp_* vol_*}
-set clock_port_offset -25
+set clock_port_offset 0
 # Leaves no wider than this, in um (clock_leaf_diameter): t10's leaves
 # reached 252 um along the spine, and their routed wires missed the clock
 # slew limit at TT on 295 pins.
