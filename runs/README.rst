@@ -1052,6 +1052,166 @@ that decided something follows the table.
      - 0 router markers
      - 86,969
      - n/a
+   * - t15a
+     - top, waypoints, placed on p11's final views
+     - placement and repair
+     - -132.6
+     - -27,442
+     - n/a
+     - n/a
+     - n/a
+     - 27,106
+     - n/a
+   * - t15a
+     - top
+     - clock tree and repair
+     - -157.0
+     - -355
+     - +3.9 ps
+     - not run
+     - not run
+     - 31,447
+     - n/a
+   * - t15b
+     - top, t15a with placement density 0.65
+     - placement and repair
+     - -521.3
+     - -17,159
+     - n/a
+     - n/a
+     - n/a
+     - 27,395
+     - n/a
+   * - t15c
+     - top, t15a with placement density 0.75
+     - placement and repair
+     - -526.6
+     - -44,447
+     - n/a
+     - n/a
+     - n/a
+     - 27,611
+     - n/a
+   * - t15d
+     - top, t15a with timing-driven passes at 0.5, 0.3, 0.2, 0.15
+     - clock tree and repair
+     - -251.8
+     - -3,925
+     - +10.1 ps
+     - not run
+     - not run
+     - n/a
+     - n/a
+   * - t15e
+     - top, t15a with 30% timing-driven nets
+     - placement and repair
+     - -132.6
+     - -27,442
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t15f
+     - top, t15a with the stock timing-driven passes
+     - clock tree and repair
+     - -380.2
+     - -4,114
+     - +5.6 ps
+     - not run
+     - not run
+     - n/a
+     - n/a
+   * - t15g
+     - top, placed on p11's tree-stage view
+     - placement and repair
+     - -24.4
+     - -219
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - t15g
+     - top, old trunk balance
+     - clock tree and repair
+     - -17.2
+     - -17
+     - +7.5 ps
+     - not run
+     - not run
+     - 32,091
+     - n/a
+   * - t15h
+     - top, t15g's placement, trunk balance by single steps
+     - clock tree and repair
+     - -20.1
+     - -20
+     - +9.4 ps
+     - not run
+     - not run
+     - 31,816
+     - n/a
+   * - t15h
+     - top
+     - global route and repair (9 minutes)
+     - -15.9
+     - -20
+     - +15.0 ps
+     - 0
+     - not run
+     - 32,336
+     - n/a
+   * - t15h
+     - top
+     - detailed route, ECO and final
+     - +7.8
+     - 0
+     - +5.4 ps
+     - n/a
+     - 0 router markers
+     - 32,336
+     - n/a
+   * - tb1
+     - top, revision B, on pb3's tree-stage view
+     - placement and repair
+     - -438.5
+     - -6,144
+     - n/a
+     - n/a
+     - n/a
+     - 26,273
+     - n/a
+   * - tb1
+     - top, revision B
+     - clock tree and repair
+     - -436.2
+     - -2,147
+     - -7.9 ps
+     - not run
+     - not run
+     - 32,095
+     - n/a
+   * - tb1
+     - top, revision B
+     - global route and repair
+     - -438.5
+     - -1,994
+     - -9.0 ps
+     - 0
+     - not run
+     - 32,798
+     - n/a
+   * - tb1
+     - top, revision B
+     - detailed route; the ECO stops (RSZ-0074)
+     - -368.3
+     - -1,392
+     - -12.9 ps
+     - n/a
+     - 0 router markers
+     - 32,798
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and
@@ -1151,3 +1311,13 @@ routing.
      - p11's synthesized netlist; ``make part-b-grt`` at commit 87ee70b up to
        placement, then the stage scripts of commits 7e309e0 to 6d1479b,
        whose partition stages do the same as 87ee70b's
+   * - t15a to t15h
+     - the top netlist of commit 7cc1316, run as stage scripts outside
+       ``make`` from t14's floorplan and grid, with the scripts of commit
+       3d8ed6a (t15a to t15g with the trunk balance before it, t15b to t15f
+       with the settings that their rows name); t15g and t15h placed on
+       p11's tree-stage view, every later stage on p11's final views
+   * - tb1
+     - revision A's top netlist of commit 7cc1316 on pb3's views, run as
+       stage scripts outside ``make`` with the scripts of commit 3d8ed6a
+       (the first tree stage with the trunk balance of commit 8f3599e)

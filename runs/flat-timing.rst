@@ -369,3 +369,32 @@ What is left crosses the boundary into the partitions, where the register
 means differ by up to 77.7 ps at SS and 51.5 ps at FF (``runs/targets.rst``):
 hold -30.0 ps at FF into the partitions, against -9.7 ps in the top's own
 sign-off, which times the partitions by their views.
+
+p11 and t15h, final netlists
+----------------------------
+
+``make flat-timing TOP=build/top15h`` (2 jobs) on the final netlists and
+SPEF of p11 and t15h ran all four sessions with no unannotated net and no
+SPEF warning (about 7 minutes and 10 GB a session)::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from
+    func   slow        -33.3      -557.9      15.4        0.0       -33.3       44.9       151.8       59.5
+    func   fast        179.2         0.0       0.8        0.0       266.4        1.3       435.7        0.8
+    shift  slow        539.2         0.0      16.4        0.0      5149.6       44.9      4975.8       59.5
+    shift  fast        711.0         0.0       0.8        0.0      5397.1        1.3      5347.0        0.8
+
+Hold is met everywhere (t11: -30.0 ps at FF into the partitions). Setup
+misses by 33.3 ps at SS into the partitions of the west column, worst
+``u_regs.part_ctl_data[207]`` to ``u_part4/ctl_value[15]`` and the same
+path into ``u_part0``. The launch register's clock arrives at 895.9 ps,
+44 ps after the top's mean (its leaf is behind 8 delay cells of the leaf
+balance), and on routed wires the trunk reaches the west column's clock
+pins 17.5 ps before the east column's (``runs/targets.rst``), so the
+capture comes early. The top's own sign-off, which times the
+partitions by their views, meets setup on the same layout.
+
+Until this run the script printed the table and exited 0 whatever the
+slack. It now fails when any mode and corner misses setup or hold, or
+gives a figure that is not a number; its judgement, run on this run's
+table, named ``func slow: setup -33.3 ps, hold 15.4 ps`` and passed the same
+table with the figure's sign removed.

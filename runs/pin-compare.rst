@@ -175,3 +175,23 @@ Open points
 The final pair of either level has not been compared, because no final
 revision B database exists. The revision B databases above were built for
 this comparison only, on a partition abstract from the grid stage.
+
+t15h and revision B's routed top
+--------------------------------
+
+Revision B's top (run tb1, ``runs/tb1-top-b.rst``) was placed, routed with
+no router marker and stopped in its ECO, so its routed database
+``6_route.odb`` stands in for a final one; the pins are set at the
+floorplan and grid stages and no later stage moves them. Both levels pass::
+
+    make pin-compare-part THREADS=1
+    compare_pins: 133 west, east and south pins and 0 north pins compared, differences 0, unclassified pins 0
+    compare_pins: PASS
+
+    make pin-compare-top THREADS=1 TOP_A_DB=build/top15h/6_final.odb TOP_B_DB=build/topb15g/6_route.odb
+    outline A 1133.280 x 566.760 um, B 1133.280 x 549.720 um at (0.000 0.000), B at most 549.757 um high: inside
+    compare_pins: 443 west, east and south pins and 74 north pins compared, differences 0, unclassified pins 0
+    compare_pins: PASS
+
+With both grids built by the present scripts in a single pass, no pin
+differs, the six scan pins that t11 had swapped included.

@@ -229,3 +229,11 @@ and t11's, whose combine gate stands in 126 copies: both levels pass, 8
 partition chains and 72 top chains, with no mismatch (build 88 s and
 149 s, simulation 0 s and 4 s). The chain lengths of the top's own chains
 are 650 or 651 (chains 64 to 70) and 509 (chain 71).
+
+Top t15h on p11
+---------------
+
+``make scan-shift TOP=build/top15h`` on p11's final netlist and t15h's:
+both levels pass, 8 partition chains and 72 top chains, with no mismatch
+(build 97 s and 157 s, simulation 0 s and 4 s). The top's own chains are
+650 or 651 flops long (chains 64 to 70) and 509 (chain 71).

@@ -322,3 +322,28 @@ pins arrive from 327.7 ps (``u_part3``, ``u_part7``) to 390.0 ps
 columns. The trunk was balanced on estimated wires, and p9's partition
 (about 60 ps more insertion than p8's) would move every partition later
 still.
+
+Top t15h on p11
+---------------
+
+``make targets TOP=build/top15h THREADS=2`` exits 1. Every floorplan,
+outline and SLVT target and the partition's clock check pass; the top's
+clock check fails at SS on the partitions' offset alone::
+
+    check top: ok, 14.22% SLVT (4598 of 32336 cells, LVT 23806, RVT 3932), at most 32%
+    check block: ok, 19.42% SLVT (141638 of 729400 cells, LVT 534806, RVT 52956), at most 32%, top and 8 partitions
+    check insertion_slow: ok, clock pin to sinks 478.8 to 524.3 ps, registers 483.0 to 524.3 ps (mean 504.4 ps), memories 478.8 to 518.6 ps, skew 45.5 ps, at most 88.9 ps
+    check top_slow: ok, clock port to registers 816.7 to 878.4 ps (mean 851.5 ps), skew 61.6 ps, at most 88.9 ps
+    check partitions_slow: FAIL, clock pins at 344.2 to 361.7 ps, partitions' register means -2.9 to 14.6 ps off the top's (worst u_part3), more than 10.0 ps either way
+    check block_slow: ok, insertion 816.7 to 885.9 ps over the top and 8 partitions, skew 69.2 ps, at most 88.9 ps
+    check top_fast: ok, clock port to registers 521.8 to 577.6 ps (mean 551.3 ps), skew 55.8 ps, at most 88.9 ps
+    check partitions_fast: ok, clock pins at 229.7 to 242.3 ps, partitions' register means -9.9 to 2.8 ps off the top's (worst u_part4), at most 10.0 ps either way
+    check block_fast: ok, insertion 520.8 to 577.6 ps over the top and 8 partitions, skew 56.9 ps, at most 88.9 ps
+
+The partition's register mean is now taken without the driving cell on its
+clock port, as its views are written (504.4 ps at SS, 548.9 ps before).
+The trunk's four columns reach their clock pins at 344.2, 354.2, 360.2 and
+361.7 ps at SS from west to east, where the tree stage's estimate put all
+eight within 0.6 ps; the columns' routed wires differ (t11: 62.3 ps apart).
+The top's skew and the block's pass at both corners (t11: 103.4 and
+159.2 ps at SS).

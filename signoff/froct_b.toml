@@ -28,11 +28,11 @@ keep = ["logic", "ports"]
 reason = "the specification freezes the synthesized netlist for revision B"
 
 # Reduced outline
-# The die keeps revision A's width of 1,133.3 um and at most 0.97 of its
-# height of 565.7 um: 1,133.3 x 548.729 = 621,874.6 um2, rounded down.
+# The die keeps revision A's width of 1,133.28 um and at most 0.97 of its
+# height of 566.76 um (run t15h): 1,133.28 x 549.757 = 623,028.8 um2, rounded down.
 [[goal]]
 figure = "die_area_um2"
-max = 621874
+max = 623028
 
 [[mode]]
 name = "func"

@@ -90,3 +90,20 @@ if [ "$failed" != 0 ]; then
   exit 1
 fi
 echo "flat: table in $table"
+
+# Judge the slack
+# Every mode and corner must meet setup and hold; a figure that is not a number fails too.
+missed=$(awk '!/^#/ && $1 != "mode" {
+  for (column = 3; column <= 5; column += 2) {
+    if ($column !~ /^-?[0-9]+(\.[0-9]+)?$/ || $column < 0) {
+      printf "%s %s: setup %s ps, hold %s ps\n", $1, $2, $3, $5
+      break
+    }
+  }
+}' "$table")
+if [ -n "$missed" ]; then
+  echo "flat: FAIL, slack missed in"
+  echo "$missed" | sed 's/^/  /'
+  exit 1
+fi
+echo "flat: PASS, setup and hold met in every mode at both corners"
