@@ -273,7 +273,8 @@ an SLVT tree with a repeater at least every 50 um, delayed at its root to
 the partitions' pins plus the partition's own insertion. The balance is
 struck at SS; the cells and the short wires make both sides shrink alike
 to FF, so that it holds there too.
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the mean clock arrival at the port registers, and
+the port registers' leaves are balanced to that mean.
 
 The clock domains meet only in the ring station. Writes cross from
 ``ring_clk`` to ``clk`` through a FIFO with Gray pointers, and reads are
@@ -353,7 +354,11 @@ the columns. A partition's pins lie on its south edge. The south row is
 mirrored about the x axis, so that the pins of both rows face the spine
 between them. The spine, 30 um high, holds the top logic and its buses. The
 samples enter at its west end and the combine sits at its east end. The
-strip above the north row is kept free for revision B.
+strip above the north row is kept free for revision B. The test controls
+and the scan ports stand at the feet of the three channels on the south
+edge, beside the clock in the middle one, and each of their nets gets a
+buffer where its channel meets the spine, so that it runs up the channel and along the spine and never across a
+partition, where no buffer can stand.
 
 Inside a partition a logic band lies along the pin edge. It holds the
 pins, the engine, the multipliers and the dispersion macro. The eight
