@@ -6,19 +6,19 @@ froct,bench_frames_from_ns,11842
 froct,bench_frames_to_ns,124698
 froct,bench_latency_cycles,53248
 froct,bench_latency_spread_cycles,0
-froct,cell_area_um2,5215.18
-froct,core_area_um2,639308
-froct,die_area_um2,641074
-froct,excepted_endpoints,2466
+froct,cell_area_um2,4922.73
+froct,core_area_um2,640531
+froct,die_area_um2,642298
+froct,excepted_endpoints,2476
 froct,exceptions,18
-froct,hold_slack_ns,-0.009749
+froct,hold_slack_ns,0.005365
 froct,max_delays_ns,10.8888
 froct,period_ns,0.8888
-froct,power_mw,21.022
-froct,setup_slack_ns,0.00486
-froct,synth_cells,23351
-froct,timed_endpoints,22410
-froct,wire_length_um,508509
+froct,power_mw,767.415
+froct,setup_slack_ns,0.007826
+froct,synth_cells,22814
+froct,timed_endpoints,22415
+froct,wire_length_um,521575
 froct_part,bench_cycles,141104
 froct_part,bench_drain_cycles,28672
 froct_part,bench_frame_cycles,32768

@@ -184,3 +184,37 @@ slew limit and no net to route again (t14: 6 slew and 9 hold buffers).
 The final layout is ``doc/images/froct_t15_final.png``: the scan and
 control nets climb the three channels straight, and none runs along the
 south edge.
+
+Sign-off
+--------
+
+``signoff run signoff/froct.toml -D top=build/top15h -j 12 --record``
+(1 h 44 min, DRC most of it) gives SIGNOFF PASS with 29 checks passed and
+frozen, antenna, rebuilt, faults and record not applicable, after the
+pending rows of t14's electrical, slack, clocks and DRC misses were
+removed::
+
+    slack setup/func/SS | 0.007826 ns (at least 0), u_depth_combine.return_data[0][339]$_DFF_P_/QN to u_depth_combine.butterfly1[212]$_SDFF_PN1_/D
+    slack hold/func/FF | 0.005365 ns (at least 0), u_part2/dep_data[10] to u_depth_combine.capture_data[74]$_DFF_P_/D
+    clocks port_skew/func/SS/clk | 0.03272 ns (at most 0.04444), u_smp_in.data_q[10]$_DFF_P_/CLK at 0.8187, mean 0.8515; 0 of 293 port registers over
+    electrical slew/func/SS | 0 pins over; worst u_depth_combine.u_cg_combine.u_icg_copy_73/SE 0.293 ns (at most 0.32)
+    ir drop/VDD | 1.8706 % (at most 2), 13.1 mV at u_part1 (423.48, 131.943)
+    ir drop/VSS | 1.8174 % (at most 2), 12.7 mV at u_part4 (137.16, 426.333)
+    drc deck | ran 258 rules; markers in .../drc/violations.txt
+    goals die_area_um2 | 6.423e+05 (at most 6.46e+05)
+    SIGNOFF PASS froct: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC deck ran on 1,300 of the die's 6,498 windows, and its markers lie
+in 19 rules that stock blocks break too (t11 failed on M9.W.5 at its 5 um
+M9 straps; the M9 straps are 2 um again). An earlier whole run on the same
+files was stopped after about half an hour, once electrical and slack had passed
+and failed only on the pending rows above them.
+
+On the same pair, ``make scan-shift`` passes through all 80 chains and
+``make xcheck`` passes, while ``make flat-timing`` misses setup by 33.3 ps
+into the west column's partitions and ``make targets`` misses the 10 ps
+target for the partitions' clock offset by 4.6 ps at SS
+(``runs/flat-timing.rst``, ``runs/targets.rst``). Both come from the routed
+trunk, whose four columns reach their partitions 17.5 ps apart; a trunk
+matched on routed wires, or a trim of its columns by ECO, has not been
+tried.
