@@ -152,3 +152,6 @@ at 8 threads and a whole ``signoff run`` at 4 jobs beside it on the 15
 cores.
 A second run, in a clean clone of commit 3c0a7c8 with an empty HOME and
 nothing else on the machine, passed in 9 minutes 4 seconds.
+In clean clones with an empty HOME, ``.ci/run`` passed at commit 3d8ed6a
+in 9 minutes 25 seconds, beside the top's detailed route at 6 threads, and
+at commit c19b68a in 9 minutes 41 seconds with nothing else running.
