@@ -8,13 +8,16 @@ holds eight copies (``u_part0`` to ``u_part7``) of the hardened partition
 real spectral samples at its west edge, delivers depth profiles at its east
 edge, is configured over a register ring at its north edge, and has its
 clocks, resets and scan ports on its south edge. Revision A measures
-1,133.3 x 565.7 um (run t11). What is seen at the ports and registers is
+1,133.3 x 566.8 um (run t15h). What is seen at the ports and registers is
 specified in ``interface.rst``, and every signal pin's position is listed
 in ``pin_order.rst``.
 
-The block is not signed off. Revision A is handed over from the best
-routed databases, the top of run t11 and the partition of run p9, and the
-misses that remain are listed in ``signoff/pending`` and in the README.
+The block is not signed off. Revision A's partition (run p11) and top
+(run t15h, built on p11) each pass their whole sign-off run, and revision A
+is handed over from those databases. Flat timing across both levels and
+the clock offset between them still miss, and revision B's top does not
+meet timing; the misses are listed in ``signoff/pending`` and in the
+README.
 
 Clocks
 ------
@@ -43,10 +46,10 @@ asynchronous at the chip level. The block's constraints bound those
 crossings to one core period and check no hold across them.
 
 The port budgets below count from the mean clock arrival at the block's
-own port registers, not from the clock pin. In run t11 the top's registers
-are clocked 798.1 to 901.5 ps after the ``clk`` pin at SS (mean 849.2 ps)
-and 522.8 to 607.0 ps after it at FF (mean 567.5 ps), as measured by
-``make targets`` on t11. Your clock tree must deliver ``clk`` that much
+own port registers, not from the clock pin. In run t15h the top's registers
+are clocked 816.7 to 878.4 ps after the ``clk`` pin at SS (mean 851.5 ps)
+and 521.8 to 577.6 ps after it at FF (mean 551.3 ps), as measured by
+``make targets`` on t15h. Your clock tree must deliver ``clk`` that much
 ahead of the registers outside the block, or your timing must read the
 block's Liberty view, whose arcs include this insertion.
 
@@ -143,14 +146,14 @@ Scan and test controls
 
 The block has 72 scan chains. Partition ``u_partN`` holds chains 8N to
 8N + 7, the top's own flops hold chains 64 to 70 on ``clk`` and chain 71 on
-``ring_clk``. In run t11 the top's chains are 650 or 651 flops long (64 to
+``ring_clk``. In run t15h the top's chains are 650 or 651 flops long (64 to
 70) and 509 (71). Every scan flop is an ASAP7 ``SDFH`` cell with only a
 ``QN`` output, so a bit is inverted once per flop along a chain. The order
 of each chain, from ``scan_in`` to ``scan_out``, is handed over as
 ``froct_scan_chains.txt`` and ``froct_part_scan_chains.txt``. The tester
 drives and strobes every chain 4 ns from the clock edge. ``make
-scan-shift`` shifts a pattern through all 72 chains and passed on t11 with
-p8's netlist inside.
+scan-shift`` shifts a pattern through all 72 chains and passed on t15h with
+p11's netlist inside.
 
 Power
 -----
@@ -196,17 +199,16 @@ each ``fakeram_256x128`` and 0.4 mW for each ``fakeram7_64x28``.
      - run
    * - partition, inside ``froct_part``
      - 1.0%
-     - 0.50%
-     - p9, ``signoff run``
+     - 0.44% on ``VDD``, 0.50% on ``VSS``
+     - p11, ``signoff run``
    * - top, from the bumps to the partition pins
      - 2.0%
-     - 0.71% on ``VDD``, 0.79% on ``VSS``
-     - t11, ``signoff run``
+     - 1.87% on ``VDD``, 1.82% on ``VSS``
+     - t15h, ``signoff run``
 
-t11 had M9 straps 5 um wide, which break the rule that M9 is at most 2 um
-wide. The grid setting is now 2 um on the same centres, so the bumps stay
-where they are, but the drop of that grid has not been measured yet. The
-top's own cells draw 21.0 mW (t11, ``signoff run``).
+The M9 straps are 2 um wide on the bumps' centres (t11's 5 um straps broke
+the rule that M9 is at most 2 um wide, and dropped 0.71% and 0.79%). The
+top's sign-off counts each partition with the 93.27 mW of its own run.
 
 Timing views
 ------------
@@ -269,17 +271,15 @@ such a path. The arcs of the partition's timing model end at the registers
 next to its pins, so no memory lies on them, but the model is an abstract:
 every top figure on a path into or out of a partition rests on it and is an
 estimate too. ``make flat-timing`` times both levels' netlists together
-without the abstract. On t11 with p8 inside, it misses setup by 11.8 ps at
-SS and hold by 30.0 ps at FF into the partitions.
+without the abstract. On t15h with p11 inside, it meets hold everywhere and
+misses setup by 33.3 ps at SS into the west column's partitions.
 
-Revision A views from t11 and p9
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revision A views from t15h and p11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff HANDOFF_REVISIONS=a`` was run on the final databases of p9
-and t11 with 3 threads, and wrote 42 files (1.54 GB) in 969 s. The
-partition's timing models came out the same, byte for byte, as the ones
-that p9's own flow wrote. The slack in its reports is below, in ps, with
-the number of failing endpoints in parentheses. Every figure is an
+``make handoff HANDOFF_REVISIONS=a TOP_A=build/top15h THREADS=2`` was run
+on the final databases of p11 and t15h, and wrote 42 files (1.53 GB). The
+slack in its reports is below, in ps; no endpoint fails. Every figure is an
 estimate, the partition's because of the typical-only memory model and the
 top's because it reads the partition's abstract.
 
@@ -294,46 +294,41 @@ top's because it reads the partition's abstract.
      - hold SS
      - hold TT
      - hold FF
-   * - partition (p9)
+   * - partition (p11)
      - func
-     - -36.3 (9)
-     - 196.6
-     - 297.1
-     - 15.5
+     - 12.5
+     - 178.5
+     - 256.1
      - 11.5
-     - 5.6
-   * - partition (p9)
-     - shift
-     - 9,074.9
-     - 9,307.8
-     - 9,408.3
-     - 20.4
-     - 12.1
+     - 12.6
      - 6.4
-   * - top (t11 on p9's views)
-     - func
-     - -19.0 (1)
-     - 113.7
-     - 171.6
-     - 17.1
-     - -29.8 (77)
-     - -58.9 (184)
-   * - top (t11 on p9's views)
+   * - partition (p11)
      - shift
-     - 586.9
-     - 678.0
-     - 725.8
-     - 19.7
-     - -29.8 (77)
-     - -58.9 (183)
+     - 9,123.7
+     - 9,305.9
+     - 9,396.7
+     - 26.0
+     - 18.2
+     - 5.0
+   * - top (t15h on p11's views)
+     - func
+     - 7.8
+     - 136.5
+     - 179.2
+     - 15.4
+     - 11.1
+     - 5.4
+   * - top (t15h on p11's views)
+     - shift
+     - 539.2
+     - 650.1
+     - 711.0
+     - 16.4
+     - 7.5
+     - 4.9
 
-The partition's figures are those of its sign-off run. The top's are not,
-because t11 was built and signed off on p8's views, and p9's clock reaches
-its registers about 60 ps later. Read on p9's views, t11 misses hold at
-the partitions' inputs (``u_part5/rst_n`` by 58.9 ps at FF) and setup at
-the combine's enable register ``pipe_busy`` by 19.0 ps at SS. t11's GDS
-also holds p8's partition. These views therefore prove the target, and a
-consistent set for delivery comes from one build of both levels.
+Both levels' figures are those of their sign-off runs, and t15h's GDS
+holds p11's partition.
 
 Revision B
 ----------
@@ -349,7 +344,7 @@ both revisions are handed over.
      - revision A
      - revision B
    * - outline
-     - 1,133.3 x 565.7 um (t11)
+     - 1,133.3 x 566.8 um (t15h)
      - same width, at most 0.97 times revision A's height
    * - netlists
      - synthesized from the frozen RTL
@@ -371,8 +366,9 @@ both revisions are handed over.
      -
      - the same order and offsets as revision A's
 
-Revision B's final databases do not exist yet, so none of its figures is
-given here. Its build folders are ``build/part_b`` and ``build/top_b``, and
+Revision B's partition (run pb3) is final, and its top (run tb1) is routed
+but misses setup by 366.7 ps, so no revision B view is handed over yet. The
+pin comparison passes on tb1's routed database against t15h. Its build folders are ``build/part_b`` and ``build/top_b``, and
 ``make handoff`` writes its views beside revision A's once they hold final
 databases.
 

@@ -347,3 +347,44 @@ The trunk's four columns reach their clock pins at 344.2, 354.2, 360.2 and
 eight within 0.6 ps; the columns' routed wires differ (t11: 62.3 ps apart).
 The top's skew and the block's pass at both corners (t11: 103.4 and
 159.2 ps at SS).
+
+The trunk is a symmetric tree of 18 LVT BUFx16f from the clock pin at the
+middle of the south edge: three repeaters up the middle channel to the
+spine, then at each side three repeaters about 95 um apart and a split into
+two last cells, each driving the clock pins of one column's two
+partitions. Timed on t15h's final SPEF at SS (late arrivals at the cells'
+outputs), the west side gains a few picoseconds at every stage over the
+east and the last stages differ most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - split cell (ps)
+     - next cell (ps)
+     - last cell (ps)
+     - clock pins (ps)
+   * - 0 (``u_part0``, ``u_part4``)
+     - 283.9
+     - 322.7
+     - 361.3
+     - 367.5
+   * - 1 (``u_part1``, ``u_part5``)
+     - 283.9
+     - 327.8
+     - 372.2
+     - 377.9
+   * - 2 (``u_part2``, ``u_part6``)
+     - 289.9
+     - 336.1
+     - 378.3
+     - 384.3
+   * - 3 (``u_part3``, ``u_part7``)
+     - 289.9
+     - 332.5
+     - 380.1
+     - 385.8
+
+The cells stand symmetrically (71.5 um steps from x = 280.3 and 852.9 um),
+so the difference lies in the routed wires, which were not examined
+layer by layer.
