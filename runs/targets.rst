@@ -388,3 +388,29 @@ east and the last stages differ most:
 The cells stand symmetrically (71.5 um steps from x = 280.3 and 852.9 um),
 so the difference lies in the routed wires, which were not examined
 layer by layer.
+
+A threshold-voltage trim of the trunk's early columns was timed on t15h's
+final database and SPEF, outside the flow (late arrivals at the clock pins,
+in ps; the cells keep their footprint, so no wire changes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells swapped to RVT
+     - SS, columns 0 to 3
+     - FF, columns 0 to 3
+   * - none
+     - 367.5, 377.9, 384.4, 385.9
+     - not timed this way
+   * - ``block_trunk_0``
+     - 376.8, 378.0, 384.4, 385.9
+     - 248.8, 254.4, 258.5, 258.5
+   * - ``block_trunk_0``, ``block_trunk_4``, ``block_trunk_1``
+     - 386.7, 388.1, 384.4, 385.9
+     - 252.9, 258.7, 258.5, 258.5
+
+Three swaps bring the columns within 3.7 ps at SS and 5.8 ps at FF. The trim
+would move the west partitions' clocks later by up to 19 ps, which is not
+enough for flat timing's 33.3 ps miss into them: its launch register is
+also clocked 44 ps after the top's mean. The trim is not in the flow, and no
+sign-off run has been made on it.
