@@ -53,11 +53,100 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# Set the slews that the level above delivers
+# Without a driving cell the pins would switch in zero time, and the views'
+# setup checks would be up to 10 ps short of flat timing's. The top of t15h
+# gave the clock pins 37.5 ps at SS and the inputs 20 ps at the median and
+# 89 ps at the 90th percentile. The slow views take a slower input and a
+# faster clock than that, the fast view the reverse, so that neither setup at
+# SS nor hold at FF is understated.
+set view_clock_slew {slow 35 typical 30 fast 30}
+set view_input_slew {slow 80 typical 50 fast 0}
+set clock_names [lmap pin [get_property [get_clocks *] sources] {get_full_name $pin}]
+set clock_ports [get_ports $clock_names]
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_names} {
+    lappend data_ports $port
+  }
+}
+set_input_transition [dict get $view_clock_slew $corner] $clock_ports
+set_input_transition [dict get $view_input_slew $corner] $data_ports
+
+# Measure what the derates add to each input's checks
+# write_timing_model leaves set_timing_derate out, so the views' checks came
+# out 33 ps short of flat timing's at SS (p11 with t15h). The shift of each
+# input's worst slack is added to its checks below.
+set_clock_latency -source 0 [all_clocks]
+if {[llength [get_clocks *]] != 1} {
+  error "abstract: the shift of the checks is written for one clock"
+}
+set clock_name [get_full_name [get_clocks *]]
+proc input_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      dict set slacks [get_full_name $port] $property [get_property $port $property]
+    }
+  }
+  return $slacks
+}
+# The spine's input delays count from a register's clock pin, whose derated
+# arrival would enter the shift, so they count from the clock's edge here.
+set_input_delay 0 -clock $clock_name $data_ports
+set derated [input_slacks $data_ports]
+unset_timing_derate
+set plain [input_slacks $data_ports]
+
 # Write the views
 # The model includes the clock's source latency, so it is zeroed.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design [file join $views ${design}_$corner.lib]
-puts "abstract: ${design}_$corner.lib from $source"
+set model [file join $views ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# Add the derates to the checks
+# A setup check grows by the fall in setup slack, a hold check by the fall
+# in hold slack, each for the data's own edge.
+set text [read [set file [open $model r]]]
+close $file
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "abstract: $model is not in ps"
+}
+set shifted 0
+set pin ""
+set check ""
+set lines {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {timing_type :} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge shape]} {
+    if {$shape ne "scalar"} {
+      error "abstract: $pin has a $shape $check check, and only scalar checks are shifted"
+    }
+    set property [expr {$check eq "setup" ? "slack_max_$edge" : "slack_min_$edge"}]
+  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+    if {![dict exists $derated $pin]} {
+      error "abstract: $pin has a $check check but no measured slack"
+    }
+    set before [dict get $plain $pin $property]
+    set after [dict get $derated $pin $property]
+    if {![string is double -strict $before] || ![string is double -strict $after]} {
+      error "abstract: $pin has a $check check but its $property is $before and $after"
+    }
+    set line [format "%s%.5f%s" $head [expr {$value + $before - $after}] $tail]
+    incr shifted
+  }
+  lappend lines $line
+}
+if {$shifted == 0} {
+  error "abstract: no check of $model was shifted"
+}
+set file [open $model w]
+puts -nonewline $file [join $lines "\n"]
+close $file
+puts "abstract: ${design}_$corner.lib from $source, $shifted checks shifted by the derates"
 
 # Write the LEF once, from the slow session, so that sessions can run side by side
 if {$corner eq "slow"} {
