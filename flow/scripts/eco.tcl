@@ -34,6 +34,170 @@ exec env EXTRACT_DB=[file join $build 6_route.odb] EXTRACT_SPEF=$spef \
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Flavours of one cell share a layout
+proc box_layer {box} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    return [expr {$via eq "NULL" ? "via" : [$via getName]}]
+  }
+  set layer [$box getTechLayer]
+  return [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+}
+
+proc same_layout {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  set shapes {}
+  foreach master [list $a $b] {
+    set list {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend list [list [$mterm getName] [box_layer $box] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    # Only the routing layers and cuts count: the flavours differ in implant.
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {![$box isVia] && ($layer eq "NULL" || [$layer getType] ni {ROUTING CUT})} {
+        continue
+      }
+      lappend list [list OBS [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend shapes [lsort $list]
+  }
+  return [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
+}
+
+# Trim the partitions' trunk on its routed wires, where the settings ask
+# The router gives the trunk's columns different wires, and t15h's reached
+# their clock pins 367.5 to 385.9 ps at SS. Trunk cells change flavour one
+# step at a time (RVT, LVT, SLVT share a layout, so no wire changes). Each
+# step takes the swap that most lowers the distance of the clock pins from
+# their target, at SS and FF: the top's register mean less the
+# partition's insertion as its view gives it. Arrivals are taken midway
+# between early and late, which cancels the derates, as the views have none.
+proc scene_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene [get_full_name $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The worst distance plus the root mean square over both scenes, in ps
+# The mean square lets one column move while another sets the worst.
+proc trunk_distance {pins targets} {
+  set worst 0.0
+  set squares 0.0
+  set count 0
+  foreach scene {slow fast} {
+    foreach pin $pins {
+      set arrival [scene_arrival $pin $scene]
+      if {$arrival eq ""} {
+        error "eco: no rising arrival at [get_full_name $pin] in $scene"
+      }
+      set distance [expr {abs($arrival - [dict get $targets $scene])}]
+      set worst [expr {max($worst, $distance)}]
+      set squares [expr {$squares + $distance * $distance}]
+      incr count
+    }
+  }
+  return [expr {$worst + sqrt($squares / $count)}]
+}
+
+proc flavour_step {master direction} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} {
+    return ""
+  }
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $order $index]]
+  if {$twin eq "NULL" || ![same_layout $master $twin]} {
+    return ""
+  }
+  return $twin
+}
+
+if {[info exists block_trunk_trim] && $block_trunk_trim} {
+  source [file join $scripts block_trunk.tcl]
+  set block_pins {}
+  set register_pins {}
+  foreach pin [all_registers -clock [get_clocks $block_clock_port] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $block_master} {
+      lappend block_pins $pin
+    } else {
+      lappend register_pins $pin
+    }
+  }
+  set targets {}
+  foreach scene {slow fast} {
+    set total 0.0
+    set count 0
+    foreach pin $register_pins {
+      set arrival [scene_arrival $pin $scene]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "eco: no clock arrives at the top's registers in $scene"
+    }
+    set internal [block_insertion [file join $part_views froct_part_$scene.lib]]
+    dict set targets $scene [expr {$total / $count - $internal}]
+  }
+  set trunk_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match block_trunk_* [$inst getName]]} {
+      lappend trunk_cells $inst
+    }
+  }
+  set distance [trunk_distance $block_pins $targets]
+  puts [format "eco: trunk targets %.1f ps at SS, %.1f ps at FF, %d cells, distance %.1f ps" \
+    [dict get $targets slow] [dict get $targets fast] [llength $trunk_cells] $distance]
+  for {set step 1} {$step <= 20} {incr step} {
+    set best ""
+    set best_distance $distance
+    foreach inst $trunk_cells {
+      set master [$inst getMaster]
+      foreach direction {-1 1} {
+        set twin [flavour_step $master $direction]
+        if {$twin eq ""} {
+          continue
+        }
+        $inst swapMaster $twin
+        set trial [trunk_distance $block_pins $targets]
+        $inst swapMaster $master
+        if {$trial < $best_distance - 0.5} {
+          set best [list $inst $twin]
+          set best_distance $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst twin
+    $inst swapMaster $twin
+    set distance $best_distance
+    puts [format "eco: trunk step %d, %s to %s, distance %.1f ps" $step [$inst getName] [$twin getName] $distance]
+  }
+  foreach pin $block_pins {
+    puts [format "eco: trunk %s at %.1f ps at SS, %.1f ps at FF" [get_full_name $pin] \
+      [scene_arrival $pin slow] [scene_arrival $pin fast]]
+  }
+}
+
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 # Pins over their slew limit, at every loaded corner, from the checker's report
@@ -72,43 +236,6 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
 # p7's first slew repair unrouted 3,501 nets for 5 new buffers: the count of
 # moved cells took every cell with a fixed placement for a new one (mended
 # below).
-proc box_layer {box} {
-  if {[$box isVia]} {
-    set via [$box getTechVia]
-    return [expr {$via eq "NULL" ? "via" : [$via getName]}]
-  }
-  set layer [$box getTechLayer]
-  return [expr {$layer eq "NULL" ? "" : [$layer getName]}]
-}
-
-proc same_layout {a b} {
-  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
-    return 0
-  }
-  set shapes {}
-  foreach master [list $a $b] {
-    set list {}
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend list [list [$mterm getName] [box_layer $box] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-    # Only the routing layers and cuts count: the flavours differ in implant.
-    foreach box [$master getObstructions] {
-      set layer [$box getTechLayer]
-      if {![$box isVia] && ($layer eq "NULL" || [$layer getType] ni {ROUTING CUT})} {
-        continue
-      }
-      lappend list [list OBS [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    lappend shapes [lsort $list]
-  }
-  return [expr {[lindex $shapes 0] eq [lindex $shapes 1]}]
-}
-
 proc fastest_twin {master} {
   set name [$master getName]
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {

@@ -132,3 +132,8 @@ set eco_moves {vt design timing}
 set eco_pin_clearance 1
 set eco_setup_margin 3
 set eco_hold_margin 2
+# The partitions' trunk is trimmed by flavour swaps on its extracted wires
+# before the repair (eco.tcl). t15h's columns reached their clock pins
+# 344.2 to 361.7 ps at SS; a trim of three cells, timed on its final
+# database, put them within 4.2 ps at SS and 7.7 ps at FF.
+set block_trunk_trim 1
