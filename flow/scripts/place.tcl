@@ -26,10 +26,11 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 # Place globally, driven by timing at full effort
 # One timing pass is kept, because each pass repairs the whole netlist and
 # takes minutes at this size.
+set bins [expr {[info exists place_bin_count] ? [list -bin_grid_count $place_bin_count] : {}}]
 if {$flow_effort eq "full"} {
-  global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $timing_overflow
+  global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow $timing_overflow {*}$bins
 } else {
-  global_placement -density $place_density
+  global_placement -density $place_density {*}$bins
 }
 puts "place: global placement done in [expr {[clock seconds] - $start}] s"
 
