@@ -92,18 +92,23 @@ proc scene_arrival {pin scene} {
 }
 
 # The worst distance plus the root mean square over both scenes, in ps
-# The mean square lets one column move while another sets the worst.
-proc trunk_distance {pins targets} {
+# The mean square lets one column move while another sets the worst. The
+# targets follow the register tree's common path, through its last cell.
+proc trunk_distance {pins targets reference start} {
   set worst 0.0
   set squares 0.0
   set count 0
   foreach scene {slow fast} {
+    set target [dict get $targets $scene]
+    if {$reference ne ""} {
+      set target [expr {$target + [scene_arrival $reference $scene] - [dict get $start $scene]}]
+    }
     foreach pin $pins {
       set arrival [scene_arrival $pin $scene]
       if {$arrival eq ""} {
         error "eco: no rising arrival at [get_full_name $pin] in $scene"
       }
-      set distance [expr {abs($arrival - [dict get $targets $scene])}]
+      set distance [expr {abs($arrival - $target)}]
       set worst [expr {max($worst, $distance)}]
       set squares [expr {$squares + $distance * $distance}]
       incr count
@@ -126,6 +131,14 @@ proc flavour_step {master direction} {
     return ""
   }
   return $twin
+}
+
+# The tree's cells are held from repair, so the hold is lifted for the swap.
+proc swap_held {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch $held
 }
 
 if {[info exists block_trunk_trim] && $block_trunk_trim} {
@@ -162,22 +175,53 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
       lappend trunk_cells $inst
     }
   }
-  set distance [trunk_distance $block_pins $targets]
-  puts [format "eco: trunk targets %.1f ps at SS, %.1f ps at FF, %d cells, distance %.1f ps" \
-    [dict get $targets slow] [dict get $targets fast] [llength $trunk_cells] $distance]
-  for {set step 1} {$step <= 20} {incr step} {
+
+  # Follow the register tree from the port to its first branch
+  # Its cells move every top register alike, so they move the targets. t16's
+  # and tb2's routed trunks came out 25 to 45 ps late on the registers, more
+  # than the trunk's own cells could take back.
+  set common_cells {}
+  set loads {}
+  foreach iterm [[[$block findBTerm $block_clock_port] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match block_trunk_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  while {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $outputs] != 1 || [[$inst getMaster] isSequential]} {
+      break
+    }
+    lappend common_cells $inst
+    set output [lindex $outputs 0]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  set reference ""
+  set start {}
+  if {[llength $common_cells]} {
+    set output [lindex $outputs 0]
+    set reference [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
+    foreach scene {slow fast} {
+      dict set start $scene [scene_arrival $reference $scene]
+    }
+  }
+  set distance [trunk_distance $block_pins $targets $reference $start]
+  puts [format "eco: trunk targets %.1f ps at SS, %.1f ps at FF, %d trunk cells, %d register tree cells to the first branch, distance %.1f ps" \
+    [dict get $targets slow] [dict get $targets fast] [llength $trunk_cells] [llength $common_cells] $distance]
+  for {set step 1} {$step <= 40} {incr step} {
     set best ""
     set best_distance $distance
-    foreach inst $trunk_cells {
+    foreach inst [concat $trunk_cells $common_cells] {
       set master [$inst getMaster]
       foreach direction {-1 1} {
         set twin [flavour_step $master $direction]
         if {$twin eq ""} {
           continue
         }
-        $inst swapMaster $twin
-        set trial [trunk_distance $block_pins $targets]
-        $inst swapMaster $master
+        swap_held $inst $twin
+        set trial [trunk_distance $block_pins $targets $reference $start]
+        swap_held $inst $master
         if {$trial < $best_distance - 0.5} {
           set best [list $inst $twin]
           set best_distance $trial
@@ -188,9 +232,14 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
       break
     }
     lassign $best inst twin
-    $inst swapMaster $twin
+    swap_held $inst $twin
     set distance $best_distance
     puts [format "eco: trunk step %d, %s to %s, distance %.1f ps" $step [$inst getName] [$twin getName] $distance]
+  }
+  if {$reference ne ""} {
+    puts [format "eco: register tree's first branch moved by %.1f ps at SS, %.1f ps at FF" \
+      [expr {[scene_arrival $reference slow] - [dict get $start slow]}] \
+      [expr {[scene_arrival $reference fast] - [dict get $start fast]}]]
   }
   foreach pin $block_pins {
     puts [format "eco: trunk %s at %.1f ps at SS, %.1f ps at FF" [get_full_name $pin] \
