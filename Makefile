@@ -264,17 +264,19 @@ ci:
 	  ci-bench-part ci-bench-top ci-flow xcheck ci-model
 
 # Scan shift simulation of every chain at both levels
+SCAN_WORK ?= build/scan_shift
 .PHONY: scan-shift
 scan-shift:
 	python3 tools/scan_shift/scan_shift.py --part-netlist $(PART)/6_final.v --part-chains $(PART)/5_cts.scan_chains.txt \
-	  --top-netlist $(TOP)/6_final.v --top-chains $(TOP)/5_cts.scan_chains.txt --work build/scan_shift --jobs 2
+	  --top-netlist $(TOP)/6_final.v --top-chains $(TOP)/5_cts.scan_chains.txt --work $(SCAN_WORK) --jobs 2
 
 # Flat timing of the top with the partition in all eight copies
 # The target clears the development switch, so both levels' SPEF are always read.
 FLAT_JOBS ?= 2
+FLAT_BUILD ?= build/flat
 .PHONY: flat-timing
 flat-timing:
-	env -u FLAT_DEVELOPMENT_NO_SPEF FLAT_JOBS=$(FLAT_JOBS) FLAT_BUILD=build/flat \
+	env -u FLAT_DEVELOPMENT_NO_SPEF FLAT_JOBS=$(FLAT_JOBS) FLAT_BUILD=$(FLAT_BUILD) \
 	  TOP_NETLIST=$(TOP)/6_final.v PART_NETLIST=$(PART)/6_final.v \
 	  TOP_SPEF=$(TOP)/6_final.spef PART_SPEF=$(PART)/6_final.spef tools/flat_timing.sh
 
@@ -296,27 +298,40 @@ ci-flow: check early
 ci-model:
 	python3 model/test_model.py
 
-# Sign-off of every level, from the sources
-# The top is built on the routed partition's views. Every check runs even
+# Sign-off of every level of both revisions, from the sources
+# Each top is built on its routed partition's views. Every check runs even
 # when an earlier one fails, and the target fails if any did.
+CONFIGS = froct_part froct froct_part_b froct_b
+PAIR_CHECKS = targets scan-shift flat-timing
+PAIR_B = PART=$(PART_B) TOP=$(TOP_B) TARGETS_REV=b FLAT_BUILD=build/flat_b SCAN_WORK=build/scan_shift_b
+.PHONY: signoff release
 signoff:
-	$(MAKE) --no-print-directory top-final ABSTRACT_SOURCE=6_final
+	$(MAKE) --no-print-directory top-final top-b-final ABSTRACT_SOURCE=6_final
 	@status=0; \
-	$(SIGNOFF) run signoff/froct_part.toml || status=1; \
-	$(SIGNOFF) run signoff/froct.toml || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
+	for config in $(CONFIGS); do $(SIGNOFF) run signoff/$$config.toml || status=1; done; \
+	for check in $(PAIR_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check $(PAIR_B) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory pin-compare TOP_A_DB=$(TOP)/6_final.odb TOP_B_DB=$(TOP_B)/6_final.odb \
+	  PART_A_DB=$(PART)/6_final.odb PART_B_DB=$(PART_B)/6_final.odb || status=1; \
+	exit $$status
+
+# The release bars on the four configurations, after make signoff
+release:
+	@status=0; \
+	for config in $(CONFIGS); do $(SIGNOFF) run signoff/$$config.toml --release || status=1; done; \
 	exit $$status
 
 # Targets outside sign-off, on the routed databases
 # The partition's clock check runs before the top's, which reads its figures.
+TARGETS_REV ?= a
 .PHONY: targets
 targets:
 	@status=0; \
-	env LEVEL=part REV=a BUILD=$(PART) CHECK_DB=$(PART)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
-	env LEVEL=top REV=a BUILD=$(TOP) CHECK_DB=$(TOP)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
+	env LEVEL=part REV=$(TARGETS_REV) BUILD=$(PART) CHECK_DB=$(PART)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
+	env LEVEL=top REV=$(TARGETS_REV) BUILD=$(TOP) CHECK_DB=$(TOP)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
 	env PART_DB=$(PART)/6_final.odb TOP_DB=$(TOP)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_vt.tcl || status=1; \
 	env LEVEL=part BUILD=$(PART) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit tools/check_clocks.tcl || status=1; \
 	env LEVEL=top BUILD=$(TOP) PART_VIEWS=$(PART) PART_CLOCKS=$(PART)/6_final.clocks THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit tools/check_clocks.tcl || status=1; \
