@@ -198,15 +198,15 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
     set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   }
   set reference ""
-  set start {}
+  set branch_start {}
   if {[llength $common_cells]} {
     set output [lindex $outputs 0]
     set reference [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
     foreach scene {slow fast} {
-      dict set start $scene [scene_arrival $reference $scene]
+      dict set branch_start $scene [scene_arrival $reference $scene]
     }
   }
-  set distance [trunk_distance $block_pins $targets $reference $start]
+  set distance [trunk_distance $block_pins $targets $reference $branch_start]
   puts [format "eco: trunk targets %.1f ps at SS, %.1f ps at FF, %d trunk cells, %d register tree cells to the first branch, distance %.1f ps" \
     [dict get $targets slow] [dict get $targets fast] [llength $trunk_cells] [llength $common_cells] $distance]
   for {set step 1} {$step <= 40} {incr step} {
@@ -220,7 +220,7 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
           continue
         }
         swap_held $inst $twin
-        set trial [trunk_distance $block_pins $targets $reference $start]
+        set trial [trunk_distance $block_pins $targets $reference $branch_start]
         swap_held $inst $master
         if {$trial < $best_distance - 0.5} {
           set best [list $inst $twin]
@@ -238,8 +238,8 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
   }
   if {$reference ne ""} {
     puts [format "eco: register tree's first branch moved by %.1f ps at SS, %.1f ps at FF" \
-      [expr {[scene_arrival $reference slow] - [dict get $start slow]}] \
-      [expr {[scene_arrival $reference fast] - [dict get $start fast]}]]
+      [expr {[scene_arrival $reference slow] - [dict get $branch_start slow]}] \
+      [expr {[scene_arrival $reference fast] - [dict get $branch_start fast]}]]
   }
   foreach pin $block_pins {
     puts [format "eco: trunk %s at %.1f ps at SS, %.1f ps at FF" [get_full_name $pin] \
@@ -429,6 +429,42 @@ if {"timing" in $moves} {
   set hold_margin_eco [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
   repair_timing -setup -setup_margin $setup_margin_eco -skip_last_gasp -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 5
+
+  # Mend the hold misses that repair left with a delay cell at the load
+  # t16's repair left u_smp_in.part_data[19]/SI at -13.4 ps at FF without
+  # adding a cell (RSZ-0064), on a net that the port cells hold.
+  set mended 0
+  set hold_master [[ord::get_db] findMaster [lindex $hold_cells 1]]
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $hold_margin_eco -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    foreach end $ends {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set load [sta::sta_to_db_pin $pin]
+      set net [$load getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      lassign [[$load getInst] getLocation] x y
+      set cell [odb::dbInst_create $block $hold_master "eco_hold_$mended"]
+      set output [odb::dbNet_create $block "eco_hold_net_$mended"]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $output
+      $load disconnect
+      $load connect $output
+      $net setDoNotTouch $held
+      incr mended
+    }
+    puts [format "eco: hold round %d, %d delay cells in all, hold %.1f ps" $round $mended \
+      [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
