@@ -303,7 +303,8 @@ ci-model:
 # when an earlier one fails, and the target fails if any did.
 CONFIGS = froct_part froct froct_part_b froct_b
 PAIR_CHECKS = targets scan-shift flat-timing
-PAIR_B = PART=$(PART_B) TOP=$(TOP_B) TARGETS_REV=b FLAT_BUILD=build/flat_b SCAN_WORK=build/scan_shift_b
+PAIR_B = PART=$(PART_B) TOP=$(TOP_B) TARGETS_REV=b TARGETS_REFERENCE=$(TOP)/6_final.odb \
+  FLAT_BUILD=build/flat_b SCAN_WORK=build/scan_shift_b
 .PHONY: signoff release
 signoff:
 	$(MAKE) --no-print-directory top-final top-b-final ABSTRACT_SOURCE=6_final
@@ -327,11 +328,12 @@ release:
 # Targets outside sign-off, on the routed databases
 # The partition's clock check runs before the top's, which reads its figures.
 TARGETS_REV ?= a
+TARGETS_REFERENCE ?=
 .PHONY: targets
 targets:
 	@status=0; \
 	env LEVEL=part REV=$(TARGETS_REV) BUILD=$(PART) CHECK_DB=$(PART)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
-	env LEVEL=top REV=$(TARGETS_REV) BUILD=$(TOP) CHECK_DB=$(TOP)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
+	env LEVEL=top REV=$(TARGETS_REV) BUILD=$(TOP) CHECK_DB=$(TOP)/6_final.odb $(if $(TARGETS_REFERENCE),CHECK_REFERENCE=$(TARGETS_REFERENCE)) $(OPENROAD) -threads $(THREADS) -exit tools/check_floorplan.tcl || status=1; \
 	env PART_DB=$(PART)/6_final.odb TOP_DB=$(TOP)/6_final.odb $(OPENROAD) -threads $(THREADS) -exit tools/check_vt.tcl || status=1; \
 	env LEVEL=part BUILD=$(PART) THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit tools/check_clocks.tcl || status=1; \
 	env LEVEL=top BUILD=$(TOP) PART_VIEWS=$(PART) PART_CLOCKS=$(PART)/6_final.clocks THREADS=$(THREADS) $(OPENROAD) -threads $(THREADS) -exit tools/check_clocks.tcl || status=1; \

@@ -252,7 +252,12 @@ typical and fast in the file names.
 
 The timing models are written from the functional constraints without
 ``set_driving_cell``, because ``write_timing_model`` would count the
-driving cell into every arc. The constraints handed over are those of
+driving cell into every arc. The pins get the slews that the top delivers
+instead: at SS the clock 35 ps and the inputs 80 ps, at FF the clock 30 ps
+and the inputs 0 ps. ``write_timing_model`` also leaves out
+``set_timing_derate``, so each input's setup and hold checks are shifted by
+what the derates take from that input's worst slack. Without the shift the
+views' checks were 33 ps short of flat timing's at SS. The constraints handed over are those of
 ``constraints/`` as the timer read them on the final database at SS: the
 port budgets name the register nearest the mean clock arrival as their
 reference pin, so the files read without the sign-off command's helper. The

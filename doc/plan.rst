@@ -272,7 +272,10 @@ of their own, LVT buffers at most 100 um apart, and the top's registers on
 an SLVT tree with a repeater at least every 50 um, delayed at its root to
 the partitions' pins plus the partition's own insertion. The balance is
 struck at SS; the cells and the short wires make both sides shrink alike
-to FF, so that it holds there too.
+to FF, so that it holds there too. The router still gives the trunk's
+columns different wires, so the ECO trims the trunk on its extracted wires
+by flavour swaps of its cells and of the register tree's common path, at SS
+and FF together.
 Port budgets count from the mean clock arrival at the port registers, and
 the port registers' leaves are balanced to that mean.
 
@@ -302,6 +305,12 @@ against its own mean clock arrival. A 300 ps share is the top register's
 clock-to-output, the wire from the spine to the partition pin and the
 skew between the two trees, and the partition keeps 888.8 - 27 - 300 =
 562 ps for its side, which holds a register and a short wire.
+
+The top times the partitions through their views. ``write_timing_model``
+leaves out the derates, so each input's setup and hold checks in the views
+are shifted by what the derates take from that input's worst slack, and
+the views assume the pin slews that the top delivers (SS: clock 35 ps,
+inputs 80 ps; FF: clock 30 ps, inputs 0 ps).
 
 Floorplan
 ---------
@@ -390,7 +399,10 @@ After sign-off of revision A the north 3% of the block's height goes to the
 volume engine. The reduced outline is 0.97 times the revision A die height. The
 synthesized netlists stay as they are. The partition is hardened again at
 48% utilization, which makes it about 11 um shorter at the same width, and
-the channels shrink to 10 um. The spine keeps its place, so the west, east
+the channels shrink to 10 um. The smaller core drops the top's global
+placement to a coarser bin grid, on which the top's logic spreads over the
+partitions, so revision B fixes the bin count at revision A's bin width
+(``place_bin_count``). The spine keeps its place, so the west, east
 and south pins keep their positions and the south row's spine edges stay
 where they are, while the north row moves down and ends inside the reduced
 outline. The north strip of revision A is

@@ -1212,6 +1212,86 @@ that decided something follows the table.
      - 0 router markers
      - 32,798
      - n/a
+   * - t16
+     - top, on p11's views with derated checks
+     - placement (tree-stage view)
+     - -26.8
+     - -4,550
+     - not run
+     - not run
+     - not run
+     - 27,109
+     - n/a
+   * - t16
+     - top
+     - clock tree and repair
+     - -25.7
+     - -81
+     - +8.3 ps
+     - not run
+     - not run
+     - 31,496
+     - n/a
+   * - t16
+     - top
+     - global route and repair (23 minutes)
+     - -0.0
+     - -0
+     - -4.8 ps
+     - 0
+     - not run
+     - 33,148
+     - n/a
+   * - t16
+     - top
+     - detailed route, ECO (trunk trim, swaps, 2 hold cells) and final
+     - +3.3
+     - 0
+     - +0.9 ps
+     - n/a
+     - 0 router markers
+     - 33,155
+     - n/a
+   * - tb2
+     - top, revision B, fixed bin grid
+     - placement (tree-stage view)
+     - +6.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 26,396 at global placement
+     - n/a
+   * - tb2
+     - top, revision B
+     - clock tree and repair
+     - -56.2
+     - -124
+     - +9.8 ps
+     - not run
+     - not run
+     - 31,852
+     - n/a
+   * - tb2
+     - top, revision B
+     - global route and repair (13 minutes)
+     - 0.0
+     - 0
+     - +14.8 ps
+     - 0
+     - not run
+     - 32,391
+     - n/a
+   * - tb2
+     - top, revision B
+     - detailed route, ECO (trunk trim, swaps, slew repair) and final
+     - +3.4
+     - 0
+     - +3.0 ps
+     - n/a
+     - 0 router markers
+     - 32,400
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and
@@ -1321,3 +1401,12 @@ routing.
      - revision A's top netlist of commit 7cc1316 on pb3's views, run as
        stage scripts outside ``make`` with the scripts of commit 3d8ed6a
        (the first tree stage with the trunk balance of commit 8f3599e)
+   * - t16
+     - the top netlist of commit 7cc1316, run as stage scripts outside
+       ``make`` from t15h's floorplan and grid, with the scripts of commits
+       ef04485 to a197a52, on p11's views as commit ef04485 writes them
+       (placement on the tree-stage view, every later stage on the final views)
+   * - tb2
+     - revision A's top netlist of commit 7cc1316 on pb3's views as commit
+       ef04485 writes them, run as stage scripts outside ``make`` from tb1's
+       floorplan and grid, with the scripts of commits 7aaeafa to a197a52

@@ -398,3 +398,43 @@ slack. It now fails when any mode and corner misses setup or hold, or
 gives a figure that is not a number; its judgement, run on this run's
 table, named ``func slow: setup -33.3 ps, hold 15.4 ps`` and passed the same
 table with the figure's sign removed.
+
+p11 and t16, final netlists
+---------------------------
+
+``make flat-timing TOP=build/top16 FLAT_JOBS=1`` on the final netlists and
+SPEF of p11 and t16 (the top rebuilt on p11's views with the derates and
+slews in their checks, ``runs/t16-top.rst``) ran all four sessions with no
+unannotated net and no SPEF warning::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from
+    func   slow          3.3         0.0      18.7        0.0        21.3       62.4       141.6       28.0
+    func   fast        171.7         0.0      -7.1      -91.7       295.3       12.9       418.7       -7.1
+    shift  slow        556.4         0.0      11.3        0.0      5148.2       62.4      4968.1       28.0
+    shift  fast        722.0         0.0      -7.1      -92.0      5397.9       12.9      5323.0       -7.1
+
+Setup now meets everywhere, into the partitions by 21.3 ps (t15h:
+-33.3 ps). Hold misses by 7.1 ps at FF out of the partitions, worst
+``u_part6/dep_data[2]`` to ``u_depth_combine.capture_data[194]``, on 5 or
+more of the depth-estimate paths into the combine's capture registers. The
+script fails on it. The top's own flow, which times the partitions through
+their views, ended at +0.9 ps of hold; the views' clock-to-output arcs carry
+no shift (only the checks are shifted), so hold out of the partitions is
+not yet tied to flat timing as the checks are.
+
+pb3 and tb2, final netlists
+---------------------------
+
+``make flat-timing PART=build/part_b TOP=build/topb16 FLAT_BUILD=build/flat_b
+FLAT_JOBS=1`` on revision B's pair, with no unannotated net and no SPEF
+warning::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from
+    func   slow         -4.8       -27.5       3.2        0.0        10.6       95.0       183.8        3.2
+    func   fast        172.2         0.0     -11.4     -154.9       309.2       15.4       437.8      -11.4
+    shift  slow        573.4         0.0       3.2        0.0      5118.8       95.0      4285.4        3.2
+    shift  fast        728.0         0.0     -11.4     -154.9      5388.5       15.4      4776.6      -11.4
+
+Setup misses by 4.8 ps at SS from the input port ``smp_data[0]`` to
+``u_smp_in.data_q[0]``, as in the top's own sign-off. Hold misses by
+11.4 ps at FF out of the partitions, the class that t16 shows too.

@@ -195,3 +195,13 @@ floorplan and grid stages and no later stage moves them. Both levels pass::
 
 With both grids built by the present scripts in a single pass, no pin
 differs, the six scan pins that t11 had swapped included.
+
+Final pair: t16 with tb2, p11 with pb3
+--------------------------------------
+
+``make pin-compare`` on the final databases of both revisions at both levels
+(``TOP_A_DB=build/top16/6_final.odb TOP_B_DB=build/topb16/6_final.odb``,
+p11 and pb3 for the partition) passes at both levels::
+
+    compare_pins: 443 west, east and south pins and 74 north pins compared, differences 0, unclassified pins 0
+    compare_pins: PASS

@@ -237,3 +237,12 @@ Top t15h on p11
 both levels pass, 8 partition chains and 72 top chains, with no mismatch
 (build 97 s and 157 s, simulation 0 s and 4 s). The top's own chains are
 650 or 651 flops long (chains 64 to 70) and 509 (chain 71).
+
+Top t16 on p11 and revision B's tb2 on pb3
+------------------------------------------
+
+``make scan-shift TOP=build/top16`` and ``make scan-shift PART=build/part_b
+TOP=build/topb16 SCAN_WORK=build/scan_shift_b``: both pairs pass, 8
+partition chains and 72 top chains each, with no mismatch. The top's own
+chains are 650 or 651 flops long (chains 64 to 70) and 509 (chain 71) in
+both revisions.

@@ -414,3 +414,44 @@ would move the west partitions' clocks later by up to 19 ps, which is not
 enough for flat timing's 33.3 ps miss into them: its launch register is
 also clocked 44 ps after the top's mean. The trim is not in the flow, and no
 sign-off run has been made on it.
+
+Top t16 on p11
+--------------
+
+``make targets TOP=build/top16 THREADS=1`` on p11 and t16 (trunk trimmed in
+the ECO, ``runs/t16-top.rst``) fails five clock checks. Floorplan, outline,
+scan chains and SLVT pass (top 13.49%, block 19.38% SLVT)::
+
+    check partitions_slow: ok, clock pins at 328.9 to 337.5 ps, partitions' register means -6.0 to 2.7 ps off the top's (worst u_part4), at most 10.0 ps either way
+    check partitions_fast: FAIL, clock pins at 221.2 to 240.6 ps, partitions' register means -10.5 to 8.9 ps off the top's (worst u_part4), more than 10.0 ps either way
+    check top_slow: FAIL, clock port to registers 789.6 to 892.5 ps (mean 839.2 ps), skew 102.9 ps, more than the block's 88.9 ps
+    check top_fast: FAIL, clock port to registers 504.8 to 597.7 ps (mean 543.5 ps), skew 92.9 ps, more than the block's 88.9 ps
+    check block_slow: FAIL, insertion 789.6 to 892.5 ps over the top and 8 partitions, skew 102.9 ps, more than 88.9 ps
+    check block_fast: FAIL, insertion 504.8 to 597.7 ps over the top and 8 partitions, skew 92.9 ps, more than 88.9 ps
+
+The trim brought the partitions within the 10 ps at SS (t15h: +14.6 ps),
+but at FF the columns spread over 19.4 ps and the west column misses by
+0.5 ps. The top's own register tree spreads over 102.9 ps at SS, against
+61.6 ps in t15h on the same tree settings; the trim did not touch it (its
+common path moved by 0.0 ps). Which leaves arrive early and late was not
+examined in this run.
+
+Revision B top tb2 on pb3
+-------------------------
+
+``make targets PART=build/part_b TOP=build/topb16 TARGETS_REV=b`` on pb3 and
+tb2. Utilization (49.87% on the outline derived at 48%), 10 um channels
+(9.984 um), SLVT (block 19.38%), scan chains and the top's and the block's
+skew pass. The outline check first failed for want of revision A's
+database (no ``CHECK_REFERENCE``); ``make signoff`` now passes revision A's
+top to it, and run alone against t16 it passes (revision B's north row ends
+at 547.59 um under 549.76 um). The partitions' clock offset fails at both
+corners, after the ECO's trim of 13 swaps::
+
+    check partitions_slow: FAIL, clock pins at 332.9 to 342.7 ps, partitions' register means -17.6 to -7.8 ps off the top's (worst u_part6), more than 10.0 ps either way
+    check partitions_fast: FAIL, clock pins at 229.0 to 238.2 ps, partitions' register means 5.0 to 14.2 ps off the top's (worst u_part3), more than 10.0 ps either way
+    check top_slow: ok, clock port to registers 826.8 to 876.6 ps (mean 858.9 ps), skew 49.8 ps, at most 88.9 ps
+
+The offsets have opposite signs at the two corners: the trim's RVT cells on
+the register tree's common path slowed it 37.4 ps at SS and 12.9 ps at FF
+(``runs/tb2-top-b.rst``).

@@ -234,3 +234,6 @@ transform datapath is exercised. It does not cover test mode or scan
 shift, and it runs the RTL netlist, not the synthesized or routed one. Icarus
 12.0, which Debian installs as ``iverilog``, runs the same bench with the
 same sampled outputs.
+
+The check ran again with the t16 and tb2 pairs (``make xcheck``): 3 passed,
+0 failed, outputs equal in every sample of both runs (11,592 samples).
