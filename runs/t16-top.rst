@@ -160,3 +160,5 @@ p11's new tree-stage view and every later stage on p11's new final views.
 Global route's repair took 23 minutes (t15h: 9), because the new views ask
 more of the paths into the partitions: ``u_part4/ctl_data[7]`` ends it at
 +0.1 ps.
+
+The final layout is ``doc/images/froct_t16_final.png``.

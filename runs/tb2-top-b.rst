@@ -156,3 +156,6 @@ late at FF, against the targets' 10 ps. An RVT cell slows far more at SS
 than at FF, so swaps move the two corners apart; closing both needs the
 trunk matched on its routed wires, or a tree stage whose estimate matches
 the router.
+
+The final layout is ``doc/images/froct_b_tb2_final.png``: the north row
+ends 2.13 um under the reduced outline, with 10 um channels.
