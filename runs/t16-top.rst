@@ -162,3 +162,22 @@ more of the paths into the partitions: ``u_part4/ctl_data[7]`` ends it at
 +0.1 ps.
 
 The final layout is ``doc/images/froct_t16_final.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/froct.toml -D top=build/top16 -j 10 --record`` (a first
+run beside revision B's was stopped by the kernel's out-of-memory killer)
+gave SIGNOFF FAIL with 27 checks passed. Setup and hold pass at every
+corner (36 of 36 slack items), as do DRC, LVS, IR, electrical and routing::
+
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.049601 ns (at most 0.04444), u_smp_in.data_q[10]$_DFF_P_/CLK at 0.7896, mean 0.8392; 19 of 293 port registers over
+    FAIL  levels       0 of 1 items passed
+            fail froct_part: no run of its own has judged this GDS
+
+The west input registers' leaves came out of routing 50 ps before the
+mean, as the targets' top skew shows (``runs/targets.rst``); their leaves
+need the same trim on routed wires as the trunk. ``levels`` failed because
+the partition's report of its own whole run was no longer in
+``build/signoff/froct_part``; p11 was not run again.
