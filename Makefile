@@ -39,7 +39,11 @@ CLOSURE_SCRIPTS = $(COMMON) $(SCRIPTS)/corners.tcl flow/settings/$(1)_a_route.tc
 # sets it outright. DFFHQx4 has no scan twin, and RVT cells stay out of the
 # logic, which is LVT with SLVT where it is needed.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)'
+# ORFS runs one job at a time. Its rule for 1_2_yosys.v and 1_2_yosys.sdc
+# names both files as targets of one recipe, so under the job server of a
+# parallel make (CI's) it ran two syntheses of the same netlist at once
+# into the same files, and one CI run failed in the step after them.
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DONT_USE_CELLS='$(DONT_USE)'
 
 part-synth:
 	$(STAGE) synth --in $(PART_SOURCES) constraints/froct_part.func.sdc flow/config/asap7.mk flow/config/froct_part.mk \
