@@ -98,6 +98,34 @@ set derated [input_slacks $data_ports]
 unset_timing_derate
 set plain [input_slacks $data_ports]
 
+# Measure how much earlier each output can switch than its arcs say
+# write_timing_model gives each output one clock-to-output arc, from its
+# latest path. Hold at the level above wants the earliest: flat timing of
+# p11 and t16 missed hold by 7.1 ps at FF from u_part6/dep_data[2], whose
+# earliest arrival in p11 at FF is 389.4 ps against the arc's 398.4 ps. The
+# views of the corners named in view_output_earliest move their arcs by the
+# difference, since hold binds there (FF, and TT), while the slow view keeps
+# the latest arrival for setup. The top's derates apply to the arcs as they
+# do to the cells inside.
+set view_output_earliest {fast typical}
+set output_shifts {}
+if {$corner in $view_output_earliest} {
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late]} {
+        continue
+      }
+      dict set output_shifts [get_full_name $port] $edge [expr {min(0.0, $early - $late)}]
+    }
+  }
+  if {[dict size $output_shifts] == 0} {
+    error "abstract: no output of $design has a clocked arrival"
+  }
+}
+
 # Write the views
 # The model includes the clock's source latency, so it is zeroed.
 set model [file join $views ${design}_$corner.lib]
@@ -111,16 +139,42 @@ close $file
 if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
   error "abstract: $model is not in ps"
 }
+if {[dict size $output_shifts] && [regexp {timing_type : combinational} $text]} {
+  error "abstract: $model has a path from an input to an output, which the outputs' earliest arrivals would mix in"
+}
 set shifted 0
+set moved 0
 set pin ""
 set check ""
+set arc ""
+set table ""
 set lines {}
 foreach line [split $text "\n"] {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set check ""
+    set arc ""
   } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    set arc ""
+  } elseif {[regexp {timing_type : rising_edge;} $line]} {
+    set check ""
+    set arc [expr {[dict exists $output_shifts $pin] ? $pin : ""}]
+    set table ""
   } elseif {[regexp {timing_type :} $line]} {
     set check ""
+    set arc ""
+  } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+  } elseif {$arc ne "" && [regexp {^\s*(rise|fall)_transition\(} $line]} {
+    set table ""
+  } elseif {$arc ne "" && $table ne "" && [regexp {^\s*values\(} $line]} {
+    if {![regexp {^(\s*values\(")([-0-9.eE+, ]+)("\);.*)$} $line -> head numbers tail]} {
+      error "abstract: $pin has a clock-to-output table over several lines, and only one-line tables are moved"
+    }
+    if {![dict exists $output_shifts $pin $table]} {
+      error "abstract: $pin has a $table arc but no measured arrival"
+    }
+    set shift [dict get $output_shifts $pin $table]
+    set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+    incr moved
   } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge shape]} {
     if {$shape ne "scalar"} {
       error "abstract: $pin has a $shape $check check, and only scalar checks are shifted"
@@ -143,10 +197,13 @@ foreach line [split $text "\n"] {
 if {$shifted == 0} {
   error "abstract: no check of $model was shifted"
 }
+if {[dict size $output_shifts] && $moved == 0} {
+  error "abstract: no clock-to-output arc of $model was moved"
+}
 set file [open $model w]
 puts -nonewline $file [join $lines "\n"]
 close $file
-puts "abstract: ${design}_$corner.lib from $source, $shifted checks shifted by the derates"
+puts "abstract: ${design}_$corner.lib from $source, $shifted checks shifted by the derates, $moved clock-to-output tables moved to the earliest arrival"
 
 # Write the LEF once, from the slow session, so that sessions can run side by side
 if {$corner eq "slow"} {

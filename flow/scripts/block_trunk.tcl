@@ -435,7 +435,8 @@ proc clock_leaf_split {clock} {
 # early at SS). The port registers of each leaf that also clocks others are
 # cut off onto a copy of the leaf's buffer, driven from the same net, so that
 # clock_leaf_balance evens them out on their own.
-proc clock_port_leaves {clock patterns} {
+# The registers that the ports of the patterns reach, as a dict of names
+proc clock_port_registers {patterns} {
   set registers [dict create]
   foreach pattern $patterns {
     foreach port [get_ports -quiet $pattern] {
@@ -451,6 +452,11 @@ proc clock_port_leaves {clock patterns} {
       }
     }
   }
+  return $registers
+}
+
+proc clock_port_leaves {clock patterns} {
+  set registers [clock_port_registers $patterns]
   set nets [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]

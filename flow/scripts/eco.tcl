@@ -91,6 +91,23 @@ proc scene_arrival {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
+# The mean arrival at the top's register clock pins in a scene
+proc mean_arrival {pins scene} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [scene_arrival $pin $scene]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "eco: no clock arrives at the top's registers in $scene"
+  }
+  return [expr {$total / $count}]
+}
+
 # The worst distance plus the root mean square over both scenes, in ps
 # The mean square lets one column move while another sets the worst. The
 # targets follow the register tree's common path, through its last cell.
@@ -141,6 +158,40 @@ proc swap_held {inst master} {
   $inst setDoNotTouch $held
 }
 
+# Swap flavours one step at a time while the objective falls
+# Each step takes the swap of the cells that most lowers the objective, a
+# command that returns a distance in ps, by more than 0.5 ps; at most 40 steps.
+proc flavour_trim {label cells objective distance} {
+  for {set step 1} {$step <= 40} {incr step} {
+    set best ""
+    set best_distance $distance
+    foreach inst $cells {
+      set master [$inst getMaster]
+      foreach direction {-1 1} {
+        set twin [flavour_step $master $direction]
+        if {$twin eq ""} {
+          continue
+        }
+        swap_held $inst $twin
+        set trial [{*}$objective]
+        swap_held $inst $master
+        if {$trial < $best_distance - 0.5} {
+          set best [list $inst $twin]
+          set best_distance $trial
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst twin
+    swap_held $inst $twin
+    set distance $best_distance
+    puts [format "eco: %s step %d, %s to %s, distance %.1f ps" $label $step [$inst getName] [$twin getName] $distance]
+  }
+  return $distance
+}
+
 if {[info exists block_trunk_trim] && $block_trunk_trim} {
   source [file join $scripts block_trunk.tcl]
   set block_pins {}
@@ -154,20 +205,8 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
   }
   set targets {}
   foreach scene {slow fast} {
-    set total 0.0
-    set count 0
-    foreach pin $register_pins {
-      set arrival [scene_arrival $pin $scene]
-      if {$arrival ne ""} {
-        set total [expr {$total + $arrival}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "eco: no clock arrives at the top's registers in $scene"
-    }
     set internal [block_insertion [file join $part_views froct_part_$scene.lib]]
-    dict set targets $scene [expr {$total / $count - $internal}]
+    dict set targets $scene [expr {[mean_arrival $register_pins $scene] - $internal}]
   }
   set trunk_cells {}
   foreach inst [$block getInsts] {
@@ -209,33 +248,8 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
   set distance [trunk_distance $block_pins $targets $reference $branch_start]
   puts [format "eco: trunk targets %.1f ps at SS, %.1f ps at FF, %d trunk cells, %d register tree cells to the first branch, distance %.1f ps" \
     [dict get $targets slow] [dict get $targets fast] [llength $trunk_cells] [llength $common_cells] $distance]
-  for {set step 1} {$step <= 40} {incr step} {
-    set best ""
-    set best_distance $distance
-    foreach inst [concat $trunk_cells $common_cells] {
-      set master [$inst getMaster]
-      foreach direction {-1 1} {
-        set twin [flavour_step $master $direction]
-        if {$twin eq ""} {
-          continue
-        }
-        swap_held $inst $twin
-        set trial [trunk_distance $block_pins $targets $reference $branch_start]
-        swap_held $inst $master
-        if {$trial < $best_distance - 0.5} {
-          set best [list $inst $twin]
-          set best_distance $trial
-        }
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best inst twin
-    swap_held $inst $twin
-    set distance $best_distance
-    puts [format "eco: trunk step %d, %s to %s, distance %.1f ps" $step [$inst getName] [$twin getName] $distance]
-  }
+  flavour_trim trunk [concat $trunk_cells $common_cells] \
+    [list trunk_distance $block_pins $targets $reference $branch_start] $distance
   if {$reference ne ""} {
     puts [format "eco: register tree's first branch moved by %.1f ps at SS, %.1f ps at FF" \
       [expr {[scene_arrival $reference slow] - [dict get $branch_start slow]}] \
@@ -245,6 +259,151 @@ if {[info exists block_trunk_trim] && $block_trunk_trim} {
     puts [format "eco: trunk %s at %.1f ps at SS, %.1f ps at FF" [get_full_name $pin] \
       [scene_arrival $pin slow] [scene_arrival $pin fast]]
   }
+}
+
+# Trim the port registers' leaves on their routed wires, where the settings ask
+# Sign-off holds each port register within 5% of the period of the mean
+# arrival of the top's registers. t16's west input registers
+# (u_smp_in.data_q) came out of routing 49.6 ps before the mean at SS, though
+# the tree stage had put their leaves on it. Above each port register that
+# stands more than clock_port_trim_from ps off the mean at either corner, the
+# clock cells that clock at most clock_port_trim_fanout registers change
+# flavour one step at a time, as the trunk's do. Each step takes the swap
+# that most lowers the worst distance from the mean plus the root mean square
+# over every register that those cells clock.
+proc clock_input_iterm {inst} {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+# The clock pins of the registers below a clock cell, or "" past the limit
+proc clock_cell_sinks {inst limit} {
+  set sinks {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cells [lassign $cells cell]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          lappend sinks $iterm
+        } elseif {[clock_input_iterm $load] eq $iterm} {
+          lappend cells $load
+        }
+        if {[llength $sinks] > $limit} {
+          return ""
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc port_distance {pins means} {
+  set worst 0.0
+  set squares 0.0
+  set count 0
+  foreach scene {slow fast} {
+    foreach pin $pins {
+      set arrival [scene_arrival $pin $scene]
+      if {$arrival eq ""} {
+        error "eco: no rising arrival at [get_full_name $pin] in $scene"
+      }
+      set distance [expr {abs($arrival - [dict get $means $scene])}]
+      set worst [expr {max($worst, $distance)}]
+      set squares [expr {$squares + $distance * $distance}]
+      incr count
+    }
+  }
+  return [expr {$worst + sqrt($squares / max($count, 1))}]
+}
+
+proc port_worst {pins means scene} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([scene_arrival $pin $scene] - [dict get $means $scene]))}]
+  }
+  return $worst
+}
+
+if {[info exists clock_port_trim] && $clock_port_trim} {
+  source [file join $scripts block_trunk.tcl]
+  set port_registers [clock_port_registers $clock_port_patterns]
+  # Keyed by the database's terminal, whose names escape what the timer's don't
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock [get_clocks $block_clock_port] -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $block_master} {
+      dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+  set means {}
+  foreach scene {slow fast} {
+    dict set means $scene [mean_arrival [dict values $clock_pins] $scene]
+  }
+  set port_pins {}
+  dict for {iterm pin} $clock_pins {
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend port_pins $pin
+    }
+  }
+  if {[llength $port_pins] == 0} {
+    error "eco: no port register of $clock_port_patterns is clocked"
+  }
+  set trim_cells {}
+  set trim_pins [dict create]
+  foreach pin $port_pins {
+    set off 0
+    foreach scene {slow fast} {
+      if {abs([scene_arrival $pin $scene] - [dict get $means $scene]) > $clock_port_trim_from} {
+        set off 1
+      }
+    }
+    if {!$off} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    while {$iterm ne "" && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match block_trunk_* [$inst getName]]} {
+        break
+      }
+      set sinks [clock_cell_sinks $inst $clock_port_trim_fanout]
+      if {$sinks eq ""} {
+        break
+      }
+      if {$inst ni $trim_cells} {
+        lappend trim_cells $inst
+      }
+      foreach sink $sinks {
+        if {[dict exists $clock_pins $sink]} {
+          dict set trim_pins $sink [dict get $clock_pins $sink]
+        }
+      }
+      set iterm [clock_input_iterm $inst]
+    }
+  }
+  set pins [dict values $trim_pins]
+  set distance [port_distance $pins $means]
+  puts [format "eco: port registers %d, mean %.1f ps at SS and %.1f ps at FF, worst %.1f and %.1f ps off it; %d clock cells over %d registers to trim, distance %.1f ps" \
+    [llength $port_pins] [dict get $means slow] [dict get $means fast] \
+    [port_worst $port_pins $means slow] [port_worst $port_pins $means fast] [llength $trim_cells] [llength $pins] $distance]
+  flavour_trim port $trim_cells [list port_distance $pins $means] $distance
+  puts [format "eco: port registers after the trim, worst %.1f ps off the mean at SS and %.1f ps at FF" \
+    [port_worst $port_pins $means slow] [port_worst $port_pins $means fast]]
 }
 
 set setup_before [sta::worst_slack_cmd max]

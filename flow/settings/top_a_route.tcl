@@ -137,3 +137,12 @@ set eco_hold_margin 2
 # 344.2 to 361.7 ps at SS; a trim of three cells, timed on its final
 # database, put them within 4.2 ps at SS and 7.7 ps at FF.
 set block_trunk_trim 1
+# The port registers' leaves are trimmed by flavour swaps on their extracted
+# wires after the trunk (eco.tcl): t16's west input registers came out of
+# routing 49.6 ps before the mean at SS, against sign-off's 44.4 ps. The
+# trim takes the port registers more than clock_port_trim_from ps off the
+# mean at SS or FF, and the clock cells above them that clock at most
+# clock_port_trim_fanout registers (a leaf and its delay cells).
+set clock_port_trim 1
+set clock_port_trim_from 30
+set clock_port_trim_fanout 40
