@@ -257,7 +257,14 @@ instead: at SS the clock 35 ps and the inputs 80 ps, at FF the clock 30 ps
 and the inputs 0 ps. ``write_timing_model`` also leaves out
 ``set_timing_derate``, so each input's setup and hold checks are shifted by
 what the derates take from that input's worst slack. Without the shift the
-views' checks were 33 ps short of flat timing's at SS. The constraints handed over are those of
+views' checks were 33 ps short of flat timing's at SS. Each output has one
+clock-to-output arc, which ``write_timing_model`` writes later than the
+output's latest path. The FF and TT views move each output's arc tables so
+that they give the output's earliest arrival at a 4 fF load (up to 16.8 ps
+earlier at FF on p11), so that hold out of the partition is not
+overstated; the SS view keeps the model's arc, for setup. Setup at FF had 171.7 ps of margin in flat timing of
+p11 and t16, so the earlier arcs cost nothing there. The level above
+derates the arcs as it derates its own cells. The constraints handed over are those of
 ``constraints/`` as the timer read them on the final database at SS: the
 port budgets name the register nearest the mean clock arrival as their
 reference pin, so the files read without the sign-off command's helper. The

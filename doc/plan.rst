@@ -277,7 +277,9 @@ columns different wires, so the ECO trims the trunk on its extracted wires
 by flavour swaps of its cells and of the register tree's common path, at SS
 and FF together.
 Port budgets count from the mean clock arrival at the port registers, and
-the port registers' leaves are balanced to that mean.
+the port registers' leaves are balanced to that mean; the ECO trims the
+clock cells above any port register that routing left more than 30 ps off
+it, in the same way.
 
 The clock domains meet only in the ring station. Writes cross from
 ``ring_clk`` to ``clk`` through a FIFO with Gray pointers, and reads are
@@ -310,7 +312,10 @@ The top times the partitions through their views. ``write_timing_model``
 leaves out the derates, so each input's setup and hold checks in the views
 are shifted by what the derates take from that input's worst slack, and
 the views assume the pin slews that the top delivers (SS: clock 35 ps,
-inputs 80 ps; FF: clock 30 ps, inputs 0 ps).
+inputs 80 ps; FF: clock 30 ps, inputs 0 ps). Each output has one
+clock-to-output arc, written later than its latest path; the FF and TT
+views move it to the output's earliest arrival, for hold, and the SS view
+keeps it.
 
 Floorplan
 ---------

@@ -98,32 +98,48 @@ set derated [input_slacks $data_ports]
 unset_timing_derate
 set plain [input_slacks $data_ports]
 
-# Measure how much earlier each output can switch than its arcs say
-# write_timing_model gives each output one clock-to-output arc, from its
-# latest path. Hold at the level above wants the earliest: flat timing of
-# p11 and t16 missed hold by 7.1 ps at FF from u_part6/dep_data[2], whose
-# earliest arrival in p11 at FF is 389.4 ps against the arc's 398.4 ps. The
-# views of the corners named in view_output_earliest move their arcs by the
-# difference, since hold binds there (FF, and TT), while the slow view keeps
-# the latest arrival for setup. The top's derates apply to the arcs as they
-# do to the cells inside.
+# Measure each output's earliest arrival
+# write_timing_model gives each output one clock-to-output arc, which came
+# out later than the output's latest path. Hold at the level above wants the
+# earliest: flat timing of p11 and t16 missed hold by 7.1 ps at FF from
+# u_part6/dep_data[2], whose earliest arrival in p11 at FF is 389.4 ps
+# against the arc's 398.4 ps. The views of the corners named in
+# view_output_earliest move each arc table so that it gives the earliest
+# arrival at the load of view_output_load fF, where the arrivals are
+# measured; the slow view keeps the model's arc for setup. The top's
+# derates apply to the arcs as they do to the cells inside.
 set view_output_earliest {fast typical}
-set output_shifts {}
+set view_output_load 4.0
+set output_earliest {}
 if {$corner in $view_output_earliest} {
+  set_load $view_output_load [all_outputs]
   foreach port [all_outputs] {
     set pin [sta::get_port_pin $port]
     foreach edge {rise fall} {
       set early [get_property $pin arrival_min_$edge]
-      set late [get_property $pin arrival_max_$edge]
-      if {![string is double -strict $early] || ![string is double -strict $late]} {
-        continue
+      if {[string is double -strict $early]} {
+        dict set output_earliest [get_full_name $port] $edge $early
       }
-      dict set output_shifts [get_full_name $port] $edge [expr {min(0.0, $early - $late)}]
     }
   }
-  if {[dict size $output_shifts] == 0} {
+  if {[dict size $output_earliest] == 0} {
     error "abstract: no output of $design has a clocked arrival"
   }
+}
+
+# A one-dimensional table's value at a load, linear between its points and beyond its ends
+proc table_value {indices values load} {
+  set count [llength $indices]
+  if {$count != [llength $values] || $count < 2} {
+    error "abstract: a table of $count loads and [llength $values] values"
+  }
+  set i 0
+  while {$i < $count - 2 && $load > [lindex $indices [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $indices $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
 # Write the views
@@ -139,11 +155,12 @@ close $file
 if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
   error "abstract: $model is not in ps"
 }
-if {[dict size $output_shifts] && [regexp {timing_type : combinational} $text]} {
+if {[dict size $output_earliest] && [regexp {timing_type : combinational} $text]} {
   error "abstract: $model has a path from an input to an output, which the outputs' earliest arrivals would mix in"
 }
 set shifted 0
 set moved 0
+set least_shift 0.0
 set pin ""
 set check ""
 set arc ""
@@ -157,23 +174,28 @@ foreach line [split $text "\n"] {
     set arc ""
   } elseif {[regexp {timing_type : rising_edge;} $line]} {
     set check ""
-    set arc [expr {[dict exists $output_shifts $pin] ? $pin : ""}]
+    set arc [expr {[dict exists $output_earliest $pin] ? $pin : ""}]
     set table ""
   } elseif {[regexp {timing_type :} $line]} {
     set check ""
     set arc ""
   } elseif {$arc ne "" && [regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+    set indices {}
   } elseif {$arc ne "" && [regexp {^\s*(rise|fall)_transition\(} $line]} {
     set table ""
+  } elseif {$arc ne "" && $table ne "" && [regexp {^\s*index_1\("([-0-9.eE+, ]+)"\);} $line -> numbers]} {
+    set indices [lmap value [split $numbers ,] {string trim $value}]
   } elseif {$arc ne "" && $table ne "" && [regexp {^\s*values\(} $line]} {
     if {![regexp {^(\s*values\(")([-0-9.eE+, ]+)("\);.*)$} $line -> head numbers tail]} {
       error "abstract: $pin has a clock-to-output table over several lines, and only one-line tables are moved"
     }
-    if {![dict exists $output_shifts $pin $table]} {
+    if {![dict exists $output_earliest $pin $table]} {
       error "abstract: $pin has a $table arc but no measured arrival"
     }
-    set shift [dict get $output_shifts $pin $table]
-    set line $head[join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}] ,]$tail
+    set values [lmap value [split $numbers ,] {string trim $value}]
+    set shift [expr {min(0.0, [dict get $output_earliest $pin $table] - [table_value $indices $values $view_output_load])}]
+    set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail
+    set least_shift [expr {min($least_shift, $shift)}]
     incr moved
   } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge shape]} {
     if {$shape ne "scalar"} {
@@ -197,13 +219,13 @@ foreach line [split $text "\n"] {
 if {$shifted == 0} {
   error "abstract: no check of $model was shifted"
 }
-if {[dict size $output_shifts] && $moved == 0} {
+if {[dict size $output_earliest] && $moved == 0} {
   error "abstract: no clock-to-output arc of $model was moved"
 }
 set file [open $model w]
 puts -nonewline $file [join $lines "\n"]
 close $file
-puts "abstract: ${design}_$corner.lib from $source, $shifted checks shifted by the derates, $moved clock-to-output tables moved to the earliest arrival"
+puts "abstract: ${design}_$corner.lib from $source, $shifted checks shifted by the derates, $moved clock-to-output tables moved to the earliest arrival (by [format %.1f $least_shift] ps at most)"
 
 # Write the LEF once, from the slow session, so that sessions can run side by side
 if {$corner eq "slow"} {

@@ -131,7 +131,11 @@ set eco_moves {vt design timing}
 # markers between two scan outputs and a VDD strap).
 set eco_pin_clearance 1
 set eco_setup_margin 3
-set eco_hold_margin 2
+# Hold at the ECO keeps 4 ps: the partitions' FF views give each output its
+# earliest arrival at a 4 fF load, and at the top's lighter loads (0.7 fF on
+# u_part2/dep_data[15]) their tables' extrapolation gives about 2 ps more
+# than the partition's own timing.
+set eco_hold_margin 4
 # The partitions' trunk is trimmed by flavour swaps on its extracted wires
 # before the repair (eco.tcl). t15h's columns reached their clock pins
 # 344.2 to 361.7 ps at SS; a trim of three cells, timed on its final
