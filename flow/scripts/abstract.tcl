@@ -62,7 +62,12 @@ if {[file exists $spef]} {
 # SS nor hold at FF is understated.
 set view_clock_slew {slow 35 typical 30 fast 30}
 set view_input_slew {slow 80 typical 50 fast 0}
-set clock_names [lmap pin [get_property [get_clocks *] sources] {get_full_name $pin}]
+set clock_names {}
+foreach clock [get_clocks *] {
+  foreach pin [get_property $clock sources] {
+    lappend clock_names [get_full_name $pin]
+  }
+}
 set clock_ports [get_ports $clock_names]
 set data_ports {}
 foreach port [all_inputs] {
@@ -77,11 +82,14 @@ set_input_transition [dict get $view_input_slew $corner] $data_ports
 # write_timing_model leaves set_timing_derate out, so the views' checks came
 # out 33 ps short of flat timing's at SS (p11 with t15h). The shift of each
 # input's worst slack is added to its checks below.
+# The shift is written for a block of one clock, as the partition is. The
+# top's views (two clocks, for the hand-off) keep the model's checks and
+# arcs, and say so.
 set_clock_latency -source 0 [all_clocks]
-if {[llength [get_clocks *]] != 1} {
-  error "abstract: the shift of the checks is written for one clock"
+set view_shift [expr {[llength [get_clocks *]] == 1}]
+if {!$view_shift} {
+  puts "abstract: $design has [llength [get_clocks *]] clocks; its checks and arcs are written as the model gives them, without the derates' shift or the earliest output arrivals"
 }
-set clock_name [get_full_name [get_clocks *]]
 proc input_slacks {ports} {
   set slacks {}
   foreach port $ports {
@@ -93,10 +101,14 @@ proc input_slacks {ports} {
 }
 # The spine's input delays count from a register's clock pin, whose derated
 # arrival would enter the shift, so they count from the clock's edge here.
-set_input_delay 0 -clock $clock_name $data_ports
-set derated [input_slacks $data_ports]
-unset_timing_derate
-set plain [input_slacks $data_ports]
+set derated {}
+set plain {}
+if {$view_shift} {
+  set_input_delay 0 -clock [get_full_name [get_clocks *]] $data_ports
+  set derated [input_slacks $data_ports]
+  unset_timing_derate
+  set plain [input_slacks $data_ports]
+}
 
 # Measure each output's earliest arrival
 # write_timing_model gives each output one clock-to-output arc, which came
@@ -111,7 +123,7 @@ set plain [input_slacks $data_ports]
 set view_output_earliest {fast typical}
 set view_output_load 4.0
 set output_earliest {}
-if {$corner in $view_output_earliest} {
+if {$view_shift && $corner in $view_output_earliest} {
   set_load $view_output_load [all_outputs]
   foreach port [all_outputs] {
     set pin [sta::get_port_pin $port]
@@ -197,12 +209,12 @@ foreach line [split $text "\n"] {
     set line $head[join [lmap value $values {format %.5f [expr {$value + $shift}]}] ,]$tail
     set least_shift [expr {min($least_shift, $shift)}]
     incr moved
-  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge shape]} {
+  } elseif {$view_shift && $check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge shape]} {
     if {$shape ne "scalar"} {
       error "abstract: $pin has a $shape $check check, and only scalar checks are shifted"
     }
     set property [expr {$check eq "setup" ? "slack_max_$edge" : "slack_min_$edge"}]
-  } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+  } elseif {$view_shift && $check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
     if {![dict exists $derated $pin]} {
       error "abstract: $pin has a $check check but no measured slack"
     }
@@ -216,7 +228,7 @@ foreach line [split $text "\n"] {
   }
   lappend lines $line
 }
-if {$shifted == 0} {
+if {$view_shift && $shifted == 0} {
   error "abstract: no check of $model was shifted"
 }
 if {[dict size $output_earliest] && $moved == 0} {
