@@ -1292,6 +1292,26 @@ that decided something follows the table.
      - 0 router markers
      - 32,400
      - n/a
+   * - t17
+     - top, t16's routed database, port trim, earlier FF views
+     - ECO (trunk and port trims, swaps, 2 hold buffers) and final
+     - +3.3
+     - 0
+     - +0.1 ps
+     - n/a
+     - 0 router markers
+     - 33,158
+     - n/a
+   * - t18
+     - top, t16's routed database, FF views at the earliest arrival
+     - ECO (trunk and port trims, swaps, 24 hold buffers) and final
+     - +3.3
+     - 0
+     - +2.3 ps
+     - n/a
+     - 0 router markers
+     - 33,194
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and
@@ -1410,3 +1430,7 @@ routing.
      - revision A's top netlist of commit 7cc1316 on pb3's views as commit
        ef04485 writes them, run as stage scripts outside ``make`` from tb1's
        floorplan and grid, with the scripts of commits 7aaeafa to a197a52
+   * - t17, t18
+     - t16's routed database; the ECO and final stage scripts of commit
+       ba22402 (t17) and 671ce84 (t18), run outside ``make`` at 8 threads,
+       on p11's views as each commit writes them

@@ -438,3 +438,31 @@ warning::
 Setup misses by 4.8 ps at SS from the input port ``smp_data[0]`` to
 ``u_smp_in.data_q[0]``, as in the top's own sign-off. Hold misses by
 11.4 ps at FF out of the partitions, the class that t16 shows too.
+
+p11 and t17, t18, final netlists
+--------------------------------
+
+``make flat-timing TOP=build/top17 FLAT_JOBS=1`` on p11 and t17 (views whose
+output arcs moved by earliest less latest arrival) was stopped after its
+func sessions, which read setup +3.3 ps and hold +17.4 ps at SS, and at FF
+hold -5.1 ps out of the partitions (THS -60.6 ps, ``u_part2/dep_data[15]``
+to ``u_depth_combine.capture_data[79]``); ``runs/t17-top.rst`` traces the
+gap to the model's arcs.
+
+``make flat-timing TOP=build/top18 FLAT_JOBS=1`` on p11 and t18 (views whose
+output arcs give the earliest arrival at 4 fF, ECO hold margin 4 ps). A
+first run lost its func SS session to the kernel's out-of-memory killer,
+beside a whole sign-off run and a CI run; the second ran alone beside the
+sign-off run::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from
+    func   slow          3.3         0.0      19.3        0.0        21.3       62.4       143.4       41.5
+    func   fast        169.5         0.0      -0.2       -0.3       295.2       14.3       420.0       -0.2
+    shift  slow        556.4         0.0      13.9        0.0      5145.8       62.4      4970.5       41.5
+    shift  fast        722.0         0.0      -0.2       -0.3      5396.4       14.3      5324.5       -0.2
+
+Setup meets everywhere. Hold out of the partitions at FF moved from
+-7.1 ps (t16) to -0.2 ps, on two endpoints, ``u_part6/dep_data[27]`` to
+``u_depth_combine.capture_data[219]`` and ``u_part6/dep_data[15]`` to
+``capture_data[207]``; the top's flow ended them at +2.3 ps or more. The
+script fails on it.

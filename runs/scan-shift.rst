@@ -246,3 +246,9 @@ TOP=build/topb16 SCAN_WORK=build/scan_shift_b``: both pairs pass, 8
 partition chains and 72 top chains each, with no mismatch. The top's own
 chains are 650 or 651 flops long (chains 64 to 70) and 509 (chain 71) in
 both revisions.
+
+Top t18 on p11
+--------------
+
+``make scan-shift TOP=build/top18``: 8 partition chains and 72 top chains
+pass with no mismatch; the top's chain 71 has 509 flops, as before.

@@ -455,3 +455,24 @@ corners, after the ECO's trim of 13 swaps::
 The offsets have opposite signs at the two corners: the trim's RVT cells on
 the register tree's common path slowed it 37.4 ps at SS and 12.9 ps at FF
 (``runs/tb2-top-b.rst``).
+
+Top t18 on p11
+--------------
+
+``make targets TOP=build/top18 THREADS=1`` on p11 and t18 (port registers'
+leaves trimmed in the ECO, ``runs/t17-top.rst``). Floorplan, outline, SLVT
+and the partition's own insertion pass; the clock checks still miss::
+
+    check top_slow: FAIL, clock port to registers 797.0 to 894.5 ps (mean 841.4 ps), skew 97.6 ps, more than the block's 88.9 ps
+    check partitions_slow: ok, clock pins at 328.9 to 337.5 ps, partitions' register means -8.2 to 0.5 ps off the top's (worst u_part4), at most 10.0 ps either way
+    check block_slow: FAIL, insertion 797.0 to 894.5 ps over the top and 8 partitions, skew 97.6 ps, more than 88.9 ps
+    check top_fast: FAIL, clock port to registers 509.6 to 599.2 ps (mean 544.9 ps), skew 89.6 ps, more than the block's 88.9 ps
+    check partitions_fast: FAIL, clock pins at 221.2 to 240.6 ps, partitions' register means -11.9 to 7.5 ps off the top's (worst u_part4), more than 10.0 ps either way
+    check block_fast: FAIL, insertion 509.6 to 599.2 ps over the top and 8 partitions, skew 89.6 ps, more than 88.9 ps
+
+The port trim moved the earliest registers from 789.6 to 797.0 ps at SS,
+and the top's skew from 102.9 to 97.6 ps at SS and from 92.9 to 89.6 ps at
+FF, still over the 88.9 ps. The latest registers (the combine's leaves,
+894.5 ps) did not move. The trunk's columns are those of t16, so the
+partitions' offset at FF is t16's within 1.4 ps. Sign-off's own clock
+checks pass on t18 (skew and port skew at every corner).
