@@ -155,3 +155,10 @@ nothing else on the machine, passed in 9 minutes 4 seconds.
 In clean clones with an empty HOME, ``.ci/run`` passed at commit 3d8ed6a
 in 9 minutes 25 seconds, beside the top's detailed route at 6 threads, and
 at commit c19b68a in 9 minutes 41 seconds with nothing else running.
+A CI run of the previous submission failed in the partition's synthesis:
+ORFS's rule for ``1_2_yosys.v`` and ``1_2_yosys.sdc`` ran twice at once
+under the job server of ``make ci`` (two ABC runs showed in a clean local
+run's log too). ORFS now runs one job at a time (commit a54a5cb). In clean
+clones with an empty HOME, ``.ci/run`` then passed at commit 671ce84 in
+11 minutes 4 seconds, beside a whole sign-off run, and at commit 4790134 in
+10 minutes 43 seconds with nothing else running.
