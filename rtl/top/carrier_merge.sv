@@ -41,6 +41,8 @@ module carrier_merge (
   logic [6:0]       tracked;
   logic [6:0]       sent_carrier;
   logic             sent_valid;
+  logic [3:0]       point_wait;
+  logic             carrier_point;
 
   // Register the beats next to the adders, since they come from the combine
   always_ff @(posedge clk) begin
@@ -171,11 +173,32 @@ module carrier_merge (
   // which always comes before the second frame's lateral phase.
   assign carrier = (first_merge || !track) ? carrier_init : tracked;
 
+  // Find the frame's carrier point
+  // A carrier write granted in the cycle POINT_DELAY cycles after frame_end,
+  // or earlier, reaches every partition's pending carrier before its lateral
+  // start (the ctl register here, the copy to each partition, the partition's
+  // input register, then the pending carrier); one granted later is held there
+  // for the next frame. The frame's carrier is the one last granted by then.
+  localparam logic [3:0] POINT_DELAY = 4'd14;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      point_wait <= 4'd0;
+    end else if (frame_end) begin
+      point_wait <= POINT_DELAY;
+    end else if (point_wait != 4'd0) begin
+      point_wait <= point_wait - 4'd1;
+    end
+  end
+
+  assign carrier_point = (point_wait == 4'd1);
+
+  // Record the carrier that the partitions take, which the S0 = 0 rule keeps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tracked <= froct_reg_pkg::CARRIER_RESET;
-    end else if (frame_end) begin
-      tracked <= carrier;
+    end else if (carrier_point) begin
+      tracked <= carrier_write_grant ? carrier : sent_carrier;
     end else if (divide_done) begin
       tracked <= estimate;
     end
@@ -190,12 +213,13 @@ module carrier_merge (
   end
 
   // Send every new carrier to the partitions
+  // The partitions' carrier is CARRIER_RESET after a reset, as sent_carrier is.
   assign carrier_write_request = !sent_valid || (sent_carrier != carrier);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
-      sent_carrier <= 7'd0;
+      sent_carrier <= froct_reg_pkg::CARRIER_RESET;
     end else if (carrier_write_grant) begin
       sent_valid <= 1'b1;
       sent_carrier <= carrier;
