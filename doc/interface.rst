@@ -68,7 +68,7 @@ Top-level ports
    * - south
      - ``clk``
      - in
-     - Core clock, 1.125 GHz
+     - Core clock, 1.125 GHz at most
    * - south
      - ``rst_n``
      - in
@@ -76,7 +76,9 @@ Top-level ports
    * - south
      - ``ring_clk``
      - in
-     - Ring clock, 100 MHz, asynchronous to ``clk``
+     - Ring clock, 100 MHz at most, asynchronous to ``clk``. Frame
+       processing does not need ``ring_clk``, which may stop while frames
+       run.
    * - south
      - ``ring_rst_n``
      - in
@@ -287,17 +289,20 @@ Carrier of a frame
    * - later frames, ``CTRL.TRACK`` = 0
      - ``CARRIER_INIT``
 
-The estimate is computed for every frame, whatever ``TRACK`` is, and the
-merge ends about 100 cycles after the partitions send their moments, which
-is 51,204 cycles after the frame mark at the west pins. The
-carrier is taken when the frame's lateral phase starts, 32,768 cycles
-after its mark. ``CARRIER`` always shows the carrier that the next frame
-will use. It follows ``CARRIER_INIT`` at once before the first merge after a
-core reset and while ``TRACK`` = 0, and otherwise holds the last estimate,
-or the carrier of the last merged frame if that frame's S0 was 0.
-A change of ``CTRL`` or ``CARRIER_INIT`` applied less than 256 cycles before
-that point can take effect at this frame or at the next one, so change them
-between frames.
+A frame takes its carrier at cycle 32,783 after its mark at the west pins,
+and every partition masks the frame with that carrier. A change of ``CTRL``
+or ``CARRIER_INIT`` applied at that cycle or later takes effect at the next
+frame. One applied less than 256 cycles before it can take effect at this
+frame or at the next one, because the carrier update to the partitions can
+wait behind a table write, so change them between frames.
+
+The estimate is computed for every frame, whatever ``TRACK`` is. It is in
+place at cycle 51,231 after the frame's mark at the west pins, when the
+frame's S0 is not 0. ``CARRIER`` follows ``CARRIER_INIT`` at once before the
+first merge after a core reset and while ``TRACK`` = 0. Otherwise it shows
+the carrier that the last frame took and, from that frame's merge, its
+estimate if its S0 was not 0. It is the next frame's carrier once the last
+frame has merged.
 
 Register ring
 -------------
@@ -335,8 +340,9 @@ and whose ``DONE`` is 0, and passes all other packets unchanged.
    * - packet taken
      - outcome
    * - write or read of a core register while ``core_ready`` = 1
-     - a write is posted to the write FIFO, a read replaces the data beat
-       with the register's value, ``DONE`` = 1
+     - a write is posted to the write FIFO and its data beat passes
+       unchanged, a read replaces the data beat with the register's value,
+       ``DONE`` = 1
    * - core register while ``core_ready`` = 0, write with the FIFO full,
        or unknown ``ADDR``
      - ``DONE`` = 1, ``NACK`` = 1, nothing written, data beat unchanged
@@ -349,14 +355,24 @@ follow each other with no idle cycle.
 
 A read returns the register as it was at most 16 ``ring_clk`` cycles before
 the header arrived, because reads are served from a mirror that the core
-refreshes. A posted write is applied in the core a few tens of core cycles after
-the station takes it, so a read less than 16 ring cycles after a write can
-return either value. Posted writes are applied in order. The write FIFO
+refreshes. A write that finds the FIFO empty is applied in the core within
+5 ``ring_clk`` cycles after its header arrives (about 3.3 cycles when no
+table write is in progress). A write behind others waits for them, and the
+core takes a ``DISP_DATA`` write only every 16 core cycles. A read returns
+a write's value once the write has been applied and 16 ``ring_clk`` cycles
+more have passed. Posted writes are applied in order. The write FIFO
 holds 8 posted writes. The core takes one at most every second core cycle.
 It takes none in the 16 core cycles after a ``DISP_DATA`` write and in the
 15 after a carrier update to the partitions, so a burst of table writes can
 fill the FIFO when the core clock runs slow. A write that finds it full is refused with NACK. While
 ``ring_out_valid`` is 0, ``ring_out_first`` and ``ring_out_data`` are 0.
+
+The block supports ``clk`` up to 1.125 GHz and ``ring_clk`` up to 100 MHz,
+each at any lower frequency, and the frame rate follows ``clk``. The
+16-cycle age of a read, the bound on applying a write and the 40-cycle
+return of ``core_ready`` hold at the nominal clocks (888.8 ps and 10 ns).
+The mirror handshake runs in both domains, so they grow when ``clk`` runs
+slower.
 
 Registers
 ---------
@@ -384,7 +400,7 @@ Registers
      - ``CARRIER``
      - read-only
      - 32
-     - [6:0] carrier for the next frame
+     - [6:0] carrier, as Carrier of a frame describes
    * - 0x03
      - ``ERRORS``
      - write 1 to clear
@@ -412,9 +428,10 @@ Registers
      - 0
      - [0] ``core_ready``
 
-Unused bits read 0 and ignore writes. A write to a read-only register
-(``CARRIER``, ``FRAME_COUNT``, ``STATUS``) is marked done and changes
-nothing. An error that the hardware flags in
+Unused bits read 0 and ignore writes. A write to ``CARRIER`` or
+``FRAME_COUNT`` is posted like any core-register write, so it is refused
+while ``core_ready`` = 0 or the FIFO is full, and it changes nothing. A
+write to ``STATUS`` is always marked done and changes nothing. An error that the hardware flags in
 the same cycle as a write of 1 to its ``ERRORS`` bit stays set. The
 dispersion table is not reset and holds no defined values after power-up,
 so load all 512 entries before the first frame.
@@ -460,10 +477,8 @@ its pin rises.
 Neither reset needs a minimum pulse width beyond one rising edge of its
 clock. Each side of the write FIFO holds its pointer at zero until the
 other side has acknowledged the reset, so a short reset of one domain
-cannot replay or skip an entry. A packet that arrives within two
-``ring_clk`` cycles of ``rst_n`` falling can still be taken and then be
-lost, because the station decides from a synchronized copy of the core
-reset.
+cannot replay or skip an entry. A core-register packet whose header
+arrives after ``rst_n`` falls is refused with NACK.
 
 Partition ports
 ---------------
@@ -486,7 +501,10 @@ at both ends, so its port budgets are 300 ps for inputs and for outputs.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from the top's reset pipeline
+     - synchronous reset, active low, from the top's reset pipeline.
+       ``dep_valid``, ``dep_est`` and ``dep_data`` are 0 from the edge
+       after the first one that samples it low, and ``in_frame`` and
+       ``ctl_valid`` are taken from the first edge that samples it high.
    * - ``part_id``
      - in
      - 3
@@ -507,7 +525,8 @@ at both ends, so its port budgets are 300 ps for inputs and for outputs.
      - in
      - 10
      - [9] = 1: carrier; else dispersion entry k = ``ctl_addr[8:0]``,
-       taken by the partition with p = k mod 8 into row k div 8
+       taken by the partition with p = k mod 8 into row k div 8. After a
+       reset the carrier is 32 until a carrier write.
    * - ``ctl_data``
      - in
      - 32
@@ -539,4 +558,5 @@ partition's depth outputs to the east pins. A partition therefore raises
 ``dep_valid`` 53,233 cycles after it sees ``in_frame``, for 8,192 cycles.
 Cycle n of sweep s carries the depth result of bin q = rev4(n) after its
 twiddle. The moments follow 51,200 cycles after ``in_frame`` as three beats
-with ``dep_est`` = 1: M0[31:0], M1[31:0] and M1[33:32].
+in consecutive cycles, with ``dep_est`` = 1 and ``dep_valid`` = 0: M0[31:0],
+M1[31:0] and M1[33:32].
