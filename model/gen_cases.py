@@ -90,6 +90,28 @@ CARRIER_BINS = [6, 58, 6, 58, 6, 58, 6, 58]
 TABLE_TURNS = turn_table(6)
 
 
+# Carrier point frames
+
+# Each carrier keeps a different set of the two tones (bins 10 and 50): 32 both, 100 none, 70 bin 50
+# and 5 bin 10, so that a window tells which of them its frame used.
+POINT_CARRIERS = [32, 100, 70, 5]
+
+
+def weak_tones_frame(amplitude=400):
+    """Lateral tones at bins 10 and 50 whose forward bins stay below 256, so that S0 = 0."""
+    sweep = np.arange(model.SWEEPS)[:, None]
+    sample = np.arange(model.SAMPLES)[None, :]
+    near = np.cos(2 * np.pi * (80 * sample / 512 + 10 * sweep / 128))
+    far = np.cos(2 * np.pi * (-120 * sample / 512 + 50 * sweep / 128))
+    return np.round(amplitude * (near + far)).astype(np.int64)
+
+
+def moderate_table(seed):
+    """Phasors with a cosine of 4,000 to 8,000 and a sine of -2,000 to 2,000."""
+    rng = np.random.default_rng(seed)
+    return model.pack_table(rng.integers(4000, 8001, model.SAMPLES), rng.integers(-2000, 2001, model.SAMPLES))
+
+
 # OCT frame synthesis
 
 def speckle(rng, correlation):
@@ -225,6 +247,40 @@ def generate(case, frames, ctrl, carrier_init, carrier_writes, reflectors, table
     return results
 
 
+def generate_carrier_point():
+    """One frame of S0 = 0 and its window under every carrier of POINT_CARRIERS."""
+    started = time.time()
+    folder = CASES / "carrier_point"
+    folder.mkdir(parents=True, exist_ok=True)
+    for stale in folder.glob("*.hex"):
+        stale.unlink()
+
+    samples = weak_tones_frame()
+    table = moderate_table(11)
+    write_table(folder / "disp.hex", table)
+    write_lines(folder / "in_f0.hex", [f"{word:08x}" for word in model.frame_words(samples).tolist()])
+
+    # Write each carrier's window and check that S0 = 0 and that no two windows are equal
+    windows = {}
+    for carrier in POINT_CARRIERS:
+        m0, m1, window_re, window_im, clamps = model.process_frame(samples, table, carrier)
+        if sum(m0) != 0:
+            raise SystemExit(f"carrier_point: S0 is {sum(m0)}, not 0")
+        lanes = model.window_words(window_re, window_im)
+        rows = ["".join(f"{word:08x}" for word in row[::-1]) for row in lanes.tolist()]
+        write_lines(folder / f"out_c{carrier:03d}.hex", rows)
+        windows[carrier] = lanes
+        print(f"  carrier_point carrier {carrier}: {np.count_nonzero(lanes)} nonzero lane words, "
+              f"peak |re| {np.abs(window_re).max()}, |im| {np.abs(window_im).max()}")
+    for first in POINT_CARRIERS:
+        for second in POINT_CARRIERS:
+            if first < second and np.array_equal(windows[first], windows[second]):
+                raise SystemExit(f"carrier_point: carriers {first} and {second} give the same window")
+
+    write_lines(folder / "carriers.hex", [f"{value:08x}" for value in [len(POINT_CARRIERS), 0] + POINT_CARRIERS])
+    print(f"carrier_point: {len(POINT_CARRIERS)} windows written in {time.time() - started:.1f} s")
+
+
 def main():
     # Workload: carrier drifts around bin 20, tracking from 32
     frames = [oct_frame(100 + index, lateral, WORKLOAD_SCENE) for index, lateral in enumerate((19.6, 18.3, 21.2))]
@@ -240,6 +296,9 @@ def main():
     results = generate("table_update", frames, 1, 32, [None] * 2, [], table_b_from=1, table_b=TABLE_TURNS)
     report_sensitivity(results[0])
     report_clamps(results[1])
+
+    # Carrier point: one frame of S0 = 0 under four carriers
+    generate_carrier_point()
 
 
 if __name__ == "__main__":
