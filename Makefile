@@ -279,7 +279,29 @@ early-top: part-abstract top-synth
 # CI runs every piece that it can side by side, with the partition at check effort.
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=line FLOW_EFFORT=check \
-	  ci-bench-part ci-bench-top ci-flow xcheck ci-model
+	  ci-bench-part ci-bench-top ci-flow xcheck ci-model carrier-sweep
+
+# Carrier point sweep of the top-level bench at every offset from -CARRIER_SWEEP to
+# +CARRIER_SWEEP, which takes too long for the sign-off's bench runs. The build is the
+# sign-off's, with the macro and clock gate models that its configuration names.
+CARRIER_SWEEP ?= 30
+CARRIER_BUILD ?= build/carrier_sweep
+BENCH_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_64x28.sv tb/models/ICGx1_ASAP7_75t_R.sv
+.PHONY: carrier-sweep
+carrier-sweep:
+	@mkdir -p $(CARRIER_BUILD)
+	@echo "carrier-sweep: building the bench in $(CARRIER_BUILD)"
+	@verilator --binary --timing -j $(THREADS) -Wno-fatal --assert --top-module froct_tb -Mdir $(CARRIER_BUILD) \
+	  -o froct_tb $(BENCH_MODELS) $(shell python3 tools/design_files.py design.json) \
+	  $(shell python3 tools/design_files.py design.json bench) > $(CARRIER_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(CARRIER_BUILD)/build.log; exit 1; }
+	@echo "carrier-sweep: running offsets -$(CARRIER_SWEEP) to $(CARRIER_SWEEP)"
+	$(CARRIER_BUILD)/froct_tb +test=carrier_point +carrier_sweep=$(CARRIER_SWEEP) +max_errors=1000 \
+	  +period_ns=0.8888 | tee $(CARRIER_BUILD)/run.log
+	@if grep -q "BENCH FAIL\|%Error" $(CARRIER_BUILD)/run.log \
+	  || [ "$$(grep -v '^- ' $(CARRIER_BUILD)/run.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "carrier-sweep: FAIL (see $(CARRIER_BUILD)/run.log)"; exit 1; fi
+	@echo "carrier-sweep: pass"
 
 # Scan shift simulation of every chain at both levels
 SCAN_WORK ?= build/scan_shift

@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=table_update",
       "+test=test_mode",
-      "+test=fifo_full +core_period_ns=40"
+      "+test=fifo_full +core_period_ns=40",
+      "+test=carrier_point"
     ]
   },
   "spec": "doc/plan.rst",

@@ -101,8 +101,12 @@ module froct_tb;
   longint watchdog_cycles = 0;
 
   // Core clock, edges placed from the accumulated time so that the mean period is exact.
-  // core_period_ns overrides period_ns, which the sign-off appends to every run.
+  // core_period_ns overrides period_ns, which the sign-off appends to every run. A period queued
+  // in period_edges and period_values takes over after that rising edge.
   real period_ns = 0.8888;
+  longint rising_edges = 0;
+  longint period_edges[$];
+  real period_values[$];
   initial begin
     real edge_ns;
     if (!$value$plusargs("core_period_ns=%f", period_ns)) void'($value$plusargs("period_ns=%f", period_ns));
@@ -111,6 +115,13 @@ module froct_tb;
       edge_ns = edge_ns + period_ns / 2.0;
       #(edge_ns - $realtime);
       clk = ~clk;
+      if (clk) begin
+        rising_edges++;
+        if (period_edges.size() != 0 && period_edges[0] == rising_edges) begin
+          period_ns = period_values.pop_front();
+          void'(period_edges.pop_front());
+        end
+      end
     end
   end
 
@@ -123,9 +134,11 @@ module froct_tb;
   end
 
   // Ring clock, asynchronous to clk
+  localparam real RingFirstRiseNs = 8.3;
+  localparam real RingPeriodNs = 10.0;
   initial begin
-    #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    #(RingFirstRiseNs - RingPeriodNs / 2.0);
+    forever #(RingPeriodNs / 2.0) ring_clk = ~ring_clk;
   end
 
   always @(posedge clk) core_cycle <= core_cycle + 1;
@@ -163,6 +176,7 @@ module froct_tb;
   `include "froct_tb_west.svh"
   `include "froct_tb_ring.svh"
   `include "froct_tb_runs.svh"
+  `include "froct_tb_carrier.svh"
 
   // Watchdog
   always @(negedge clk) begin
@@ -171,8 +185,10 @@ module froct_tb;
     end
   end
 
+  // Simulation time limit, which a long run may raise
+  realtime time_limit = 5ms;
   initial begin
-    #5ms;
+    while ($realtime < time_limit) #(time_limit - $realtime);
     finish_run("watchdog: simulation time limit");
   end
 
@@ -193,6 +209,7 @@ module froct_tb;
       "table_update": run_table_update();
       "test_mode": run_test_mode();
       "fifo_full": run_fifo_full();
+      "carrier_point": run_carrier_point();
       default: finish_run($sformatf("unknown run %s", run_name));
     endcase
     end_checks();

@@ -174,13 +174,14 @@
     return beat;
   endfunction
 
-  // Ring driver
+  // Ring driver. Queued beats wait until ring cycle ring_hold_until.
+  longint ring_hold_until = 0;
   always @(negedge ring_clk) begin : ring_driver
     longint now;
     beat_t beat;
     now = ring_cycle;
     beat = '0;
-    if (ring_queue.size() != 0) beat = ring_queue.pop_front();
+    if (ring_queue.size() != 0 && now >= ring_hold_until) beat = ring_queue.pop_front();
 
     if (beat.control == RingResetAssert) begin
       ring_rst_n = 1'b0;

@@ -4,7 +4,7 @@
   localparam logic [31:0] Missing = 32'hdead_beef;
   logic [31:0] meta [0:255];
   logic [31:0] in_mem [0:3*FrameCycles-1];
-  logic [255:0] out_mem [0:3*WindowCycles-1];
+  logic [255:0] out_mem [0:4*WindowCycles-1];
   logic [31:0] table_mem [0:2*512-1];
   int case_frames = 0;
 
@@ -119,8 +119,10 @@
   realtime first_mark_time = 0.0;
   realtime last_output_time = 0.0;
 
-  // A frame of slot -1 is all zeros: it has S0 = 0, and its window is all zeros.
+  // A frame of slot -1 is all zeros: it has S0 = 0, and its window is all zeros. A window of slot
+  // ClassifyWindow is compared with the window of every loaded carrier instead.
   localparam int ZeroFrame = -1;
+  localparam int ClassifyWindow = -2;
 
   // Cycle numbers in this bench are the value of core_cycle at the falling edge where an input is
   // driven or an output is sampled. Both shift the specification's numbering by one, so the
@@ -277,6 +279,8 @@
                                expect_valid ? $sformatf(" (window %0d cycle %0d)", window.label, index) : ""));
       end
 
+      if (expect_valid && window.out_slot == ClassifyWindow) classify_beat(window.label, index);
+
       if (expect_valid && check_data && vol_data !== expect_data) begin
         window_mismatches++;
         for (int lane = 0; lane < 8; lane++) begin
@@ -293,6 +297,7 @@
 
       if (expect_valid && index == WindowCycles - 1) begin
         note($sformatf("window %0d ended: %s", window.label,
+                       window.out_slot == ClassifyWindow ? match_text(window.label) :
                        !window.check_data ? "data not checked" :
                        window_mismatches == 0 ? "all 8192 cycles match" :
                        $sformatf("%0d cycles differ", window_mismatches)));
