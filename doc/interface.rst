@@ -291,10 +291,10 @@ Carrier of a frame
 
 A frame takes its carrier at cycle 32,783 after its mark at the west pins,
 and every partition masks the frame with that carrier. A change of ``CTRL``
-or ``CARRIER_INIT`` applied at that cycle or later takes effect at the next
-frame. One applied less than 256 cycles before it can take effect at this
-frame or at the next one, because the carrier update to the partitions can
-wait behind a table write, so change them between frames.
+or ``CARRIER_INIT`` applied before that cycle takes effect at this frame,
+and one applied at that cycle or later takes effect at the next frame.
+The cycle at which a posted write is applied depends on the ring's traffic
+(Register ring), so change them between frames.
 
 The estimate is computed for every frame, whatever ``TRACK`` is. It is in
 place at cycle 51,231 after the frame's mark at the west pins, when the
