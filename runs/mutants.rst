@@ -2,7 +2,9 @@ Mutant survivors
 ================
 
 The mutant check draws 30 mutants over all modules and 20 more in control
-logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20. At
+logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20, and
+at commit c13e9d1 (the top RTL of commit ec35aea, with the ``carrier_point``
+run) 29 of 30 and 18 of 20. At
 commit 97b6ff5 the partition's draw caught 28 of 30 and 17 of 20 (both
 with ``signoff run ... --only mutants``). The survivors below stay listed
 until a test shows them. Their numbers are those of the partition's draw at
@@ -15,7 +17,14 @@ commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
    * - level, number
      - mutant
      - why no port-level test shows it yet
-   * - top 95
+   * - top 15 (commit c13e9d1)
+     - the scan enable of a partition's clock gate stuck at 0
+     - not analysed yet; no test reaches it
+   * - top 103 (commit c13e9d1)
+     - bit 3 of the reset value of ``remaining`` in an engine's
+       ``xf_pulse_delay`` inverted
+     - not analysed yet; no test reaches it
+   * - top 95 (94 at commit c13e9d1)
      - ``disp_mul`` ``sum_valid`` stuck at 1
      - the extra valid re-packs held values into slots of the packing word,
        which the next row's first values overwrite before the word is
