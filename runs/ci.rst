@@ -165,3 +165,6 @@ clones with an empty HOME, ``.ci/run`` then passed at commit 671ce84 in
 In a clean clone of commit 094342e with an empty HOME, ``.ci/run`` passed in
 10 minutes 42 seconds, beside a flat timing run; the commits after it change
 only records.
+In a clean clone of commit 7576126 with an empty HOME, ``.ci/run`` passed in
+15 minutes 51 seconds, with the carrier point sweep (135 cases, 0 failed)
+in it, beside the partition's placement and tree stages at 8 threads.
