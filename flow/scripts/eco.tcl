@@ -5,7 +5,6 @@ source [file join $scripts corners.tcl]
 
 read_corners
 read_stage 6_route.odb
-read_clocked_constraints
 set block [ord::get_db_block]
 
 # Move signal pins that stand too close to a strap, and unroute their nets
@@ -34,6 +33,13 @@ exec env EXTRACT_DB=[file join $build 6_route.odb] EXTRACT_SPEF=$spef \
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# The constraints are read on the extracted wires, as sign-off reads them:
+# the port budgets count from the register whose clock arrives nearest the
+# mean when the SDC is read (at_mean_arrival). On t20's estimated clock wires
+# that was u_smp_in.part_data[149], 884.2 ps at SS, and the west inputs met
+# setup by 24.9 ps; flat timing on the extracted wires took a register at
+# 916.4 ps and missed by 7.3 ps.
+read_clocked_constraints
 
 # Flavours of one cell share a layout
 proc box_layer {box} {

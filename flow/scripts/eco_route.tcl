@@ -62,6 +62,6 @@ if {[info exists block_master]} {
 
 # Time it on extracted wires
 read_corners
-read_clocked_constraints
 extract_routed [file join $build 6_eco.spef]
+read_clocked_constraints
 report_stage 6_eco $start

@@ -8,7 +8,6 @@ set source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_
 read_corners
 read_stage $source.odb
 puts "final: from $source.odb"
-read_clocked_constraints
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -61,7 +60,9 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $physical [file join $build 6_final.v]
 
 # Time the final wires
+# The constraints follow the extraction, as in the ECO (eco.tcl).
 extract_routed [file join $build 6_final.spef]
+read_clocked_constraints
 report_stage 6_final $start
 report_clock_skew -setup > [file join $build 6_final.skew.rpt]
 report_clock_skew -hold >> [file join $build 6_final.skew.rpt]
