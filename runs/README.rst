@@ -1342,6 +1342,126 @@ that decided something follows the table.
      - 10 router markers after the ECO
      - 33,056
      - n/a
+   * - p13
+     - partition, p11's RTL and netlist rebuilt from an empty folder on a new machine, ``make`` at commit 7576126
+     - placement and repair
+     - -16.1
+     - -31
+     - n/a
+     - not run
+     - not run
+     - 79,148
+     - n/a
+   * - p13
+     - partition
+     - clock tree and repair
+     - +2.7
+     - 0
+     - +13.5 ps
+     - not run
+     - not run
+     - 84,930
+     - n/a
+   * - p13
+     - partition
+     - global route and repair (377 hold buffers)
+     - +9.7
+     - 0
+     - +14.9 ps
+     - 0
+     - not run
+     - 87,240
+     - n/a
+   * - p13
+     - partition
+     - detailed route
+     - +2.3
+     - 0
+     - +4.8 ps
+     - n/a
+     - 0 router markers
+     - 87,240
+     - n/a
+   * - p13
+     - partition
+     - ECO (nothing to repair) and final
+     - +2.3
+     - 0
+     - +4.8 ps
+     - n/a
+     - 0 router markers
+     - 87,240
+     - n/a
+   * - p13
+     - partition, ``signoff run``: SIGNOFF PASS
+     - sign-off
+     - +2.3
+     - 0
+     - +4.8 ps
+     - n/a
+     - 0 router markers
+     - 87,240
+     - n/a
+   * - t20
+     - top, netlist of commit ec35aea (carrier point mended), on p13's views
+     - placement
+     - -34.2
+     - -2,833
+     - n/a
+     - not run
+     - not run
+     - 26,922
+     - n/a
+   * - t20
+     - top
+     - clock tree and repair (736 hold buffers)
+     - -3.4
+     - -3
+     - +8.8 ps
+     - not run
+     - not run
+     - 30,960
+     - n/a
+   * - t20
+     - top
+     - global route and repair
+     - -2.2
+     - -4
+     - +12.7 ps
+     - 0
+     - not run
+     - 32,102
+     - n/a
+   * - t20
+     - top
+     - detailed route
+     - -26.4
+     - -552
+     - -11.8 ps
+     - n/a
+     - 0 router markers
+     - 32,102
+     - n/a
+   * - t20
+     - top
+     - first ECO (549 cells to SLVT; sign-off failed setup by 7.3 ps at smp_data[26])
+     - +3.5
+     - 0
+     - +1.9 ps
+     - n/a
+     - 0 router markers
+     - 32,121
+     - n/a
+   * - t20
+     - top
+     - ECO on the extracted wires' reference (658 cells to SLVT) and final
+     - +3.5
+     - 0
+     - +1.9 ps
+     - n/a
+     - 0 router markers
+     - 32,121
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and
@@ -1473,3 +1593,12 @@ routing.
        commit d728997 (eco_route.tcl of commit 13179a2 for the ECO's route),
        run outside ``make`` at 6 threads, placement on pb3's tree-stage view
        and every later stage on pb3's views as commit ff747d8 writes them
+   * - p13
+     - RTL of commit 5c1798b (netlist c45d45e6...); ``make part-final
+       part-clocks``, ``make part-abstract`` and ``make part-tree-view`` at
+       commit 7576126, 8 threads, from an empty build folder
+   * - t20
+     - the top netlist of commit ec35aea (e28cf659...); ``make top-final
+       THREADS=8 ABSTRACT_SOURCE=6_final`` at commit ead6dee on p13's views
+       (placement on the tree-stage view), then the ECO and final stages
+       again at commit e6af0c3 with ``-o part-final -o part-clocks``

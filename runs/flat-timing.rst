@@ -503,3 +503,24 @@ Hold is met everywhere; out of the partitions at FF it went from -11.4 ps
 (tb2) to +13.0 ps. Setup misses by 31.1 ps at SS at the west input ports,
 as in tb20's own timing, and by 1.3 ps into the partitions. The script
 fails on it.
+
+p13 and t20, final netlists
+---------------------------
+
+``make flat-timing FLAT_JOBS=2`` on p13 and t20 after the ECO of commit
+e6af0c3 (``runs/t20-top.rst``)::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from  unclocked
+    func   slow          2.3         0.0      15.3        0.0        23.4       45.7       124.3       58.9          0
+    func   fast        161.5         0.0       1.9        0.0       286.0        9.3       371.8        4.3          0
+    shift  slow        572.9         0.0      14.7        0.0      5126.0       45.7      4933.7       58.9      45628
+    shift  fast        724.8         0.0       4.3        0.0      5393.3        9.3      5285.4        4.3      45628
+
+Setup and hold are met in both modes at both corners, and the script
+passes. Setup at SS is bound inside the partitions
+(``u_part0/u_ct_ctrl/returned_bank[1]`` to ``write_data[255]``, +2.3 ps,
+p13's own worst path), hold at FF by the top's
+``u_depth_combine.capture_data[224]`` to ``return_data[0][224]`` (+1.9 ps).
+The same run on t20's first ECO, whose SDC had been read before the SPEF,
+missed setup at SS by 7.3 ps at ``smp_data[26]``, the path on which that
+database's sign-off failed; it was stopped after the functional mode.

@@ -263,3 +263,11 @@ trims change no connection.
 
 ``make scan-shift PART=build/part_b TOP=build/topb20 SCAN_WORK=build/scan_shift_b``
 on revision B's tb20 passes as well.
+
+Top t20 on p13
+--------------
+
+``make scan-shift THREADS=4`` on p13 and t20 passes, on t20's first ECO and
+again after the ECO of commit e6af0c3: 8 partition chains of
+1,020 or 1,021 flops and 72 top chains (the top's own 651 or 652 flops,
+chain 71 509) with no mismatch.

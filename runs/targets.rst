@@ -517,3 +517,20 @@ the partitions' offsets fail::
 
     check partitions_slow: FAIL, clock pins at 355.7 to 368.6 ps, partitions' register means -11.8 to 1.0 ps off the top's (worst u_part5), more than 10.0 ps either way
     check partitions_fast: FAIL, clock pins at 243.9 to 249.7 ps, partitions' register means 10.4 to 16.3 ps off the top's (worst u_part6), more than 10.0 ps either way
+
+Top t20 on p13
+--------------
+
+``make targets THREADS=4`` on p13 and t20, the top laid out anew on the
+mended carrier point's netlist, after the ECO of commit e6af0c3
+(``runs/t20-top.rst``). Every check passes, the partition's (utilization
+47.85%, insertion skew 47.1 ps at SS and 33.2 ps at FF) and the SLVT shares
+(partition 19.77%, top 12.00%, whole block 19.43%) included; the clock
+figures equal those of t20's first ECO, whose trims were the same::
+
+    check top_slow: ok, clock port to registers 818.1 to 899.4 ps (mean 858.8 ps), skew 81.3 ps, at most 88.9 ps
+    check partitions_slow: ok, clock pins at 353.9 to 361.2 ps, partitions' register means -3.6 to 3.6 ps off the top's (worst u_part5), at most 10.0 ps either way
+    check block_slow: ok, insertion 818.1 to 899.4 ps over the top and 8 partitions, skew 81.3 ps, at most 88.9 ps
+    check top_fast: ok, clock port to registers 520.0 to 594.7 ps (mean 552.3 ps), skew 74.7 ps, at most 88.9 ps
+    check partitions_fast: ok, clock pins at 236.0 to 244.9 ps, partitions' register means -6.7 to 2.2 ps off the top's (worst u_part4), at most 10.0 ps either way
+    check block_fast: ok, insertion 520.0 to 594.7 ps over the top and 8 partitions, skew 74.7 ps, at most 88.9 ps
