@@ -8,16 +8,17 @@ holds eight copies (``u_part0`` to ``u_part7``) of the hardened partition
 real spectral samples at its west edge, delivers depth profiles at its east
 edge, is configured over a register ring at its north edge, and has its
 clocks, resets and scan ports on its south edge. Revision A measures
-1,133.3 x 566.8 um (runs t15h and t19). What is seen at the ports and registers is
+1,133.3 x 566.8 um (runs t15h, t19 and t20). What is seen at the ports and registers is
 specified in ``interface.rst``, and every signal pin's position is listed
 in ``pin_order.rst``.
 
-Revision A's partition (run p11) and top (run t19, built on p11) each
+Revision A's partition (run p13) and top (run t20, built on p13) each
 pass their whole sign-off run, and revision A is handed over from those
 databases. Flat timing across both levels and the project's own clock
 targets pass on that pair, but no clean ``make signoff`` has been run.
-Revision B's top is not signed off; its misses are listed in
-``signoff/pending`` and in the README.
+Revision B is not signed off, and its layouts hold a top netlist from
+before the carrier point's mend (``interface.rst``, Carrier of a frame);
+its misses are listed in ``signoff/pending`` and in the README.
 
 Clocks
 ------
@@ -46,10 +47,10 @@ asynchronous at the chip level. The block's constraints bound those
 crossings to one core period and check no hold across them.
 
 The port budgets below count from the mean clock arrival at the block's
-own port registers, not from the clock pin. In run t19 the top's registers
-are clocked 813.2 to 898.1 ps after the ``clk`` pin at SS (mean 845.5 ps)
-and 516.4 to 600.0 ps after it at FF (mean 545.9 ps), as measured by
-``make targets`` on t19. Your clock tree must deliver ``clk`` that much
+own port registers, not from the clock pin. In run t20 the top's registers
+are clocked 818.1 to 899.4 ps after the ``clk`` pin at SS (mean 858.8 ps)
+and 520.0 to 594.7 ps after it at FF (mean 552.3 ps), as measured by
+``make targets`` on t20. Your clock tree must deliver ``clk`` that much
 ahead of the registers outside the block, or your timing must read the
 block's Liberty view, whose arcs include this insertion.
 
@@ -152,8 +153,8 @@ The block has 72 scan chains. Partition ``u_partN`` holds chains 8N to
 of each chain, from ``scan_in`` to ``scan_out``, is handed over as
 ``froct_scan_chains.txt`` and ``froct_part_scan_chains.txt``. The tester
 drives and strobes every chain 4 ns from the clock edge. ``make
-scan-shift`` shifts a pattern through all 72 chains and passed on t15h with
-p11's netlist inside.
+scan-shift`` shifts a pattern through all 72 chains and passed on t20 with
+p13's netlist inside.
 
 Power
 -----
@@ -200,11 +201,11 @@ each ``fakeram_256x128`` and 0.4 mW for each ``fakeram7_64x28``.
    * - partition, inside ``froct_part``
      - 1.0%
      - 0.44% on ``VDD``, 0.50% on ``VSS``
-     - p11, ``signoff run``
+     - p13, ``signoff run``
    * - top, from the bumps to the partition pins
      - 2.0%
      - 1.87% on ``VDD``, 1.82% on ``VSS``
-     - t19, ``signoff run``
+     - t20, ``signoff run``
 
 The M9 straps are 2 um wide on the bumps' centres (t11's 5 um straps broke
 the rule that M9 is at most 2 um wide, and dropped 0.71% and 0.79%). The
@@ -288,14 +289,14 @@ estimate too. ``make flat-timing`` times both levels' netlists together
 without the abstract. On t15h with p11 inside, it meets hold everywhere and
 misses setup by 33.3 ps at SS into the west column's partitions.
 
-Revision A views from t19 and p11
+Revision A views from t20 and p13
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff HANDOFF_REVISIONS=a TOP=build/top19`` was run
-on the final databases of p11 and t19, and wrote 42 files (1.53 GB). The
-slack in its reports is below, in ps; no endpoint fails. Every figure is an
-estimate, the partition's because of the typical-only memory model and the
-top's because it reads the partition's abstract.
+``make handoff HANDOFF_REVISIONS=a THREADS=4`` was run on the final
+databases of p13 and t20, and wrote 42 files (1.53 GB). The slack in its
+reports is below, in ps; no endpoint fails. Every figure is an estimate,
+the partition's because of the typical-only memory model and the top's
+because it reads the partition's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -308,46 +309,46 @@ top's because it reads the partition's abstract.
      - hold SS
      - hold TT
      - hold FF
-   * - partition (p11)
+   * - partition (p13)
      - func
-     - 12.5
-     - 178.5
-     - 256.1
-     - 11.5
-     - 12.6
-     - 6.4
-   * - partition (p11)
-     - shift
-     - 9,123.7
-     - 9,305.9
-     - 9,396.7
-     - 26.0
-     - 18.2
-     - 5.0
-   * - top (t19 on p11's views)
-     - func
-     - 2.8
-     - 108.6
-     - 160.9
-     - 28.7
-     - 15.8
      - 2.3
-   * - top (t19 on p11's views)
+     - 182.7
+     - 260.2
+     - 7.8
+     - 9.7
+     - 4.8
+   * - partition (p13)
      - shift
-     - 556.4
-     - 663.2
-     - 722.0
-     - 31.2
-     - 15.8
-     - 2.6
+     - 9,113.5
+     - 9,296.4
+     - 9,393.9
+     - 27.8
+     - 19.5
+     - 4.8
+   * - top (t20 on p13's views)
+     - func
+     - 3.5
+     - 106.8
+     - 161.5
+     - 20.3
+     - 14.4
+     - 1.9
+   * - top (t20 on p13's views)
+     - shift
+     - 572.9
+     - 670.6
+     - 724.8
+     - 14.7
+     - 10.0
+     - 4.5
 
 Both levels' setup and FF hold figures in func mode are those of their
-sign-off runs, and t19's GDS holds p11's partition. The top's own views
+sign-off runs, and t20's GDS holds p13's partition. The top's own views
 (two clocks) carry neither the derates' shift of the checks nor the
 earliest output arrivals that the partition's views carry: their input
 checks leave out the derates' share of the paths from the ports, so
-integration should time the top flat or add that margin. Flat timing of p11
-in t19 meets setup and hold in both modes (``runs/flat-timing.rst``).
+integration should time the top flat or add that margin. Flat timing of p13
+in t20 meets setup and hold in both modes (``runs/flat-timing.rst``).
 
 Revision B
 ----------

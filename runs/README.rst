@@ -1462,6 +1462,16 @@ that decided something follows the table.
      - 0 router markers
      - 32,121
      - n/a
+   * - t20
+     - top on p13, ``signoff run``: SIGNOFF PASS
+     - sign-off
+     - +3.5
+     - 0
+     - +1.9 ps
+     - n/a
+     - 0 router markers
+     - 32,121
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and

@@ -59,3 +59,13 @@ Not covered
   core clock. The queued cases run at 1.6 ns for about 2,000 cycles.
 - The run's timing of ring writes comes from the RTL's ring-to-core latency.
   Its checks read only the ports.
+
+Layout
+------
+
+The mend changes the top's RTL only. The top was laid out anew on the
+mended netlist as run t20, on the partition rebuilt as run p13 (its netlist
+unchanged), and both give SIGNOFF PASS in whole ``signoff run``\ s
+(``runs/t20-top.rst``, ``runs/p13-partition.rst``). No ECO patch was made.
+Revision B's layouts hold the old top netlist and were not laid out again
+(``signoff/pending``, row ``revision_b``).

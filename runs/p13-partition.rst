@@ -2,7 +2,7 @@ Partition rebuilt from the sources for the top's new layout (p13)
 ===============================================================
 
 Run p13 rebuilds revision A's partition from an empty build folder on a
-newly installed machine of the same kind, at commit ead6dee, with ``make
+newly installed machine of the same kind, at commit 7576126, with ``make
 part-final part-clocks THREADS=8 ABSTRACT_SOURCE=6_final``, then ``make -j3
 part-abstract THREADS=8 ABSTRACT_SOURCE=6_final`` (one corner a session)
 and ``make part-tree-view THREADS=8``. The carrier point's mend changes the

@@ -6,19 +6,19 @@ froct,bench_frames_from_ns,11842
 froct,bench_frames_to_ns,124698
 froct,bench_latency_cycles,53248
 froct,bench_latency_spread_cycles,0
-froct,cell_area_um2,4989.86
+froct,cell_area_um2,4887.52
 froct,core_area_um2,640531
 froct,die_area_um2,642298
-froct,excepted_endpoints,2476
+froct,excepted_endpoints,2484
 froct,exceptions,18
-froct,hold_slack_ns,0.002341
+froct,hold_slack_ns,0.001869
 froct,max_delays_ns,10.8888
 froct,period_ns,0.8888
-froct,power_mw,767.065
-froct,setup_slack_ns,0.002769
-froct,synth_cells,22814
-froct,timed_endpoints,22415
-froct,wire_length_um,521737
+froct,power_mw,765.456
+froct,setup_slack_ns,0.003474
+froct,synth_cells,22222
+froct,timed_endpoints,22433
+froct,wire_length_um,522132
 froct_b,bench_cycles,141104
 froct_b,bench_drain_cycles,28672
 froct_b,bench_frame_cycles,32768

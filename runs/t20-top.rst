@@ -123,3 +123,24 @@ top's registers within 81.3 ps at SS and 74.7 ps at FF, the partitions'
 register means -3.6 to +3.6 ps off the top's at SS and -6.7 to +2.2 ps at
 FF. ``make scan-shift`` passes through all 80 chains
 (``runs/scan-shift.rst``).
+
+Sign-off
+--------
+
+``signoff run signoff/froct.toml -j 12 --record`` (signoff 1.6d, about 2 h
+20 min, beside the own checks and the hand-off views) on t20 after the ECO
+of commit e6af0c3, with p13's views and p13's own PASS report, gave
+**SIGNOFF PASS**. The figures it recorded are in ``runs/signoff.csv``::
+
+    PASS  slack        setup/func/SS 0.003474 ns, u_depth_combine.butterfly2[128] to u_depth_combine.combine_data[46]
+                       hold/func/FF 0.001869 ns, u_depth_combine.capture_data[224] to u_depth_combine.return_data[0][224]
+    PASS  clocks       port_skew/func/SS/clk 0.029026 ns (at most 0.04444), 0 of 293 port registers over
+                       port_skew/func/FF/clk 0.028554 ns; clock slew 43.1 ps at TT (at most 60)
+    PASS  ir           drop/VDD 1.87 %, drop/VSS 1.82 % (at most 2)
+    PASS  drc          258 rules
+    PASS  lvs          0 shorts, 0 of 32,611 nets open
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS froct: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Power is 765.5 mW and the die 1,133.3 x 566.8 um (642,298 um2), as in t19;
+the netlist has 22,222 cells at synthesis and the layout 32,121.
