@@ -168,3 +168,6 @@ only records.
 In a clean clone of commit 7576126 with an empty HOME, ``.ci/run`` passed in
 15 minutes 51 seconds, with the carrier point sweep (135 cases, 0 failed)
 in it, beside the partition's placement and tree stages at 8 threads.
+In a clean clone of commit e7864bd with an empty HOME, ``.ci/run`` passed in
+13 minutes 12 seconds (carrier point sweep 135 cases, 0 failed), beside the
+floorplan, placement and tree stages of revision B's partition at 8 threads.
