@@ -279,7 +279,12 @@ early-top: part-abstract top-synth
 # CI runs every piece that it can side by side, with the partition at check effort.
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=line FLOW_EFFORT=check \
-	  ci-bench-part ci-bench-top ci-flow xcheck ci-model carrier-sweep
+	  ci-bench-part ci-bench-top ci-flow xcheck ci-model carrier-sweep mutant-proofs
+
+# Unbounded proofs for the top's mutant survivors that no test can show (runs/mutants.rst)
+.PHONY: mutant-proofs
+mutant-proofs:
+	python3 tests/formal/pulse_delay_reset.py --out build/formal --jobs $(THREADS)
 
 # Carrier point sweep of the top-level bench at every offset from -CARRIER_SWEEP to
 # +CARRIER_SWEEP, which takes too long for the sign-off's bench runs. The build is the

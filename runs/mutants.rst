@@ -4,7 +4,12 @@ Mutant survivors
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20, and
 at commit c13e9d1 (the top RTL of commit ec35aea, with the ``carrier_point``
-run) 29 of 30 and 18 of 20. At
+run) 29 of 30 and 18 of 20. With the shift phase of the bench's
+``test_mode`` run (below, commit of this record), ``signoff run
+signoff/froct.toml --only bench,coverage,mutants,gatesim`` on the same RTL
+caught 30 of 30 and 18 of 20, and passed ``bench`` (14 of 14),
+``coverage`` and ``gatesim`` (20 of 20, on t20's synthesized and final
+netlists). At
 commit 97b6ff5 the partition's draw caught 28 of 30 and 17 of 20 (both
 with ``signoff run ... --only mutants``). The survivors below stay listed
 until a test shows them. Their numbers are those of the partition's draw at
@@ -17,13 +22,16 @@ commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
    * - level, number
      - mutant
      - why no port-level test shows it yet
-   * - top 15 (commit c13e9d1)
-     - the scan enable of a partition's clock gate stuck at 0
-     - not analysed yet; no test reaches it
    * - top 103 (commit c13e9d1)
      - bit 3 of the reset value of ``remaining`` in an engine's
        ``xf_pulse_delay`` inverted
-     - not analysed yet; no test reaches it
+     - equivalent: the output is ``busy && remaining == 0``, the reset
+       clears ``busy``, and ``busy`` rises only with a load of
+       ``remaining``, so its reset value never reaches the output.
+       ``make mutant-proofs`` proves it unbounded (SymbiYosys, abc pdr)
+       for DELAY 1 to 64 and 96, with any reset value at every reset, and
+       its two control copies fail as they must (195 of 195 verdicts as
+       expected)
    * - top 95 (94 at commit c13e9d1)
      - ``disp_mul`` ``sum_valid`` stuck at 1
      - the extra valid re-packs held values into slots of the packing word,
@@ -45,3 +53,15 @@ commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
        reset
      - they change only when the clocks run, and the core reset in
        mid-window followed by checked frames passes
+
+Top 15 (the test enable of partition 1's engine gate stuck at 0) survived
+at commit c13e9d1 because no run raised ``scan_en``. The ``test_mode`` run
+now ends with a shift phase: 64 cycles with ``scan_en`` high, in which a
+check bound to every ``ICGx1_ASAP7_75t_R`` (``tb/froct_tb_gates.svh``)
+requires each gate to pass every clock edge, and at least 24 gates to have
+done so: the RTL has 25, but the sign-off's gate-level runs write the top's
+cells as logic, so that only the partitions' 24 gates are cells there (a
+first count of 25 failed ``gatesim`` on t20's netlists with 24). The run's monitors pause in that phase, since
+a layout's chains shift the output registers, and the run ends with it.
+In the mutant run above, ``test=test_mode`` caught mutant 15.
+
