@@ -58,10 +58,18 @@ Top 15 (the test enable of partition 1's engine gate stuck at 0) survived
 at commit c13e9d1 because no run raised ``scan_en``. The ``test_mode`` run
 now ends with a shift phase: 64 cycles with ``scan_en`` high, in which a
 check bound to every ``ICGx1_ASAP7_75t_R`` (``tb/froct_tb_gates.svh``)
-requires each gate to pass every clock edge, and at least 24 gates to have
-done so: the RTL has 25, but the sign-off's gate-level runs write the top's
-cells as logic, so that only the partitions' 24 gates are cells there (a
-first count of 25 failed ``gatesim`` on t20's netlists with 24). The run's monitors pause in that phase, since
-a layout's chains shift the output registers, and the run ends with it.
-In the mutant run above, ``test=test_mode`` caught mutant 15.
+requires each gate to pass every clock edge. In the mutant run above,
+``test=test_mode`` caught mutant 15.
 
+The RTL has 25 gates, and the check binds to all of them. The sign-off's
+gate-level runs write a netlist's cells as logic, so the check binds to the
+partitions' 24 gates when the top is a netlist and to the combine's gate
+alone when the partitions are; the run asks for at least one checked gate.
+A layout's chains shift the registers in that phase, so the monitors pause,
+the design's own assertions (the functional mode's invariants) are off from
+its start, and the run ends with it. Two first versions failed: one asked
+for 25 gates and failed ``gatesim`` on t20's netlists with 24; the next
+asked for 24, and the partition's ``gatesim`` of revision B's sign-off run
+(pb4, commit db77b66) failed with 1 gate on the synthesized netlist and, on
+the final one, with the combine's assertion on ``pipe_busy``, whose inputs
+the partitions' chains had shifted.
