@@ -4,12 +4,9 @@ Mutant survivors
 The mutant check draws 30 mutants over all modules and 20 more in control
 logic. At commit 4be3c6b the top's draw caught 30 of 30 and 19 of 20, and
 at commit c13e9d1 (the top RTL of commit ec35aea, with the ``carrier_point``
-run) 29 of 30 and 18 of 20. With the shift phase of the bench's
-``test_mode`` run (below, commit of this record), ``signoff run
-signoff/froct.toml --only bench,coverage,mutants,gatesim`` on the same RTL
-caught 30 of 30 and 18 of 20, and passed ``bench`` (14 of 14),
-``coverage`` and ``gatesim`` (20 of 20, on t20's synthesized and final
-netlists). At
+run) 29 of 30 and 18 of 20. A shift phase in the bench's
+``test_mode`` run caught 30 of 30 and 18 of 20 (commit db77b66), but it
+reached inside the design and was taken out again (below). At
 commit 97b6ff5 the partition's draw caught 28 of 30 and 17 of 20 (both
 with ``signoff run ... --only mutants``). The survivors below stay listed
 until a test shows them. Their numbers are those of the partition's draw at
@@ -32,6 +29,9 @@ commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
        for DELAY 1 to 64 and 96, with any reset value at every reset, and
        its two control copies fail as they must (195 of 195 verdicts as
        expected)
+   * - top 15 (commit c13e9d1)
+     - the test enable of a partition's clock gate stuck at 0
+     - no port shows it at the RTL (below)
    * - top 95 (94 at commit c13e9d1)
      - ``disp_mul`` ``sum_valid`` stuck at 1
      - the extra valid re-packs held values into slots of the packing word,
@@ -54,22 +54,17 @@ commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
      - they change only when the clocks run, and the core reset in
        mid-window followed by checked frames passes
 
-Top 15 (the test enable of partition 1's engine gate stuck at 0) survived
-at commit c13e9d1 because no run raised ``scan_en``. The ``test_mode`` run
-now ends with a shift phase: 64 cycles with ``scan_en`` high, in which a
-check bound to every ``ICGx1_ASAP7_75t_R`` (``tb/froct_tb_gates.svh``)
-requires each gate to pass every clock edge. In the mutant run above,
-``test=test_mode`` caught mutant 15.
-
-The RTL has 25 gates, and the check binds to all of them. The sign-off's
-gate-level runs write a netlist's cells as logic, so the check binds to the
-partitions' 24 gates when the top is a netlist and to the combine's gate
-alone when the partitions are; the run asks for at least one checked gate.
-A layout's chains shift the registers in that phase, so the monitors pause,
-the design's own assertions (the functional mode's invariants) are off from
-its start, and the run ends with it. Two first versions failed: one asked
-for 25 gates and failed ``gatesim`` on t20's netlists with 24; the next
-asked for 24, and the partition's ``gatesim`` of revision B's sign-off run
-(pb4, commit db77b66) failed with 1 gate on the synthesized netlist and, on
-the final one, with the combine's assertion on ``pipe_busy``, whose inputs
-the partitions' chains had shifted.
+Top 15 (the test enable of partition 1's engine gate stuck at 0) survives
+because no port shows it at the RTL: ``scan_en`` reaches only the clock
+gates' test enables there, since the chains exist only in the layout, and
+the RTL's units step on their own enables as well as on the gated clocks.
+Commit db77b66 ended the ``test_mode`` run with 64 cycles of ``scan_en``
+high and a check bound to every ``ICGx1_ASAP7_75t_R`` that each gate passes
+every edge; ``signoff --only bench,mutants`` then caught mutant 15 (30 of
+30). Sign-off's ``design`` check fails that bench (``bench/inside: 1 places
+where the bench reaches inside the design: tb/froct_tb_gates.svh:40 bind
+ICGx1_ASAP7_75t_R``, seen in revision B's partition run at commit 90f8104),
+so the phase was taken out again, and the bench is that of commit 17da8bd.
+Mutant 15 stays listed as a survivor. The chains' own test, ``make
+scan-shift``, shifts through every partition chain of the layout with
+``scan_en`` high; it was not run on a netlist with this mutant.

@@ -96,11 +96,6 @@ module froct_tb;
   int max_errors = 10;
   string first_error = "";
   bit finished = 1'b0;
-
-  // Shift phase: the monitors pause while scan_en is high, since a layout's chains then shift the
-  // output registers, and the bound clock gate checks count the gates that passed every edge
-  bit outputs_paused = 1'b0;
-  int shift_gates_passed = 0;
   longint core_cycle = 0;
   longint ring_cycle = 0;
   longint watchdog_cycles = 0;
@@ -222,5 +217,3 @@ module froct_tb;
   end
 
 endmodule
-
-`include "froct_tb_gates.svh"

@@ -220,7 +220,7 @@
     logic [31:0] nack_header;
     now = ring_cycle;
     cycle = now - RingLatency;
-    if (cycle >= 1 && !finished && !outputs_paused) begin
+    if (cycle >= 1 && !finished) begin
       beat = sent[cycle % 1024];
       previous = sent[(cycle - 1) % 1024];
       following = sent[(cycle + 1) % 1024];

@@ -584,33 +584,6 @@
     wait_core_ready();
     expected_value[AddrFrameCount] = 32'd0;
     check_all_registers("after a core reset in test mode");
-    shift_phase(64);
-  endtask
-
-  // Shift mode (doc/plan.rst, clock gates): with scan_en high every clock gate passes every edge of
-  // clk, whether its unit runs or not. The RTL has no chains, so this is scan_en's one effect there;
-  // a layout's chains scramble the registers, so the run ends with the phase, and the design's own
-  // assertions, which state the functional mode's invariants, are off from its start.
-  // The RTL holds 25 gates, three in each partition and the combine's. The sign-off's gate-level runs
-  // write a netlist's cells as logic, so the check binds to the 24 partition gates when the top is a
-  // netlist, and to the combine's gate alone when the partitions are. The count asks for one, to show
-  // that the check ran; a bound gate that misses an edge fails by itself.
-  localparam int ClockGates = 1;
-  task automatic shift_phase(input int cycles);
-    @(negedge clk);
-    $assertoff(0, dut);
-    outputs_paused = 1'b1;
-    scan_en = 1'b1;
-    repeat (cycles) @(negedge clk);
-    scan_en = 1'b0;
-    repeat (2) @(negedge clk);
-    if (shift_gates_passed < ClockGates) begin
-      report_error($sformatf("shift: %0d clock gates passed every edge of %0d cycles with scan_en high, expected at least %0d",
-                             shift_gates_passed, cycles, ClockGates));
-    end else begin
-      note($sformatf("shift: %0d clock gates passed every edge of %0d cycles with scan_en high", shift_gates_passed,
-                     cycles));
-    end
   endtask
 
   // Table B written while frame 0's rows are read, then rewritten with its own values through frame 1

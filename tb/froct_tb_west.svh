@@ -250,7 +250,7 @@
       flush_after = -1;
     end
 
-    if (now >= 1 && !finished && !outputs_paused) begin
+    if (now >= 1 && !finished) begin
       expect_valid = 1'b0;
       expect_frame = 1'b0;
       expect_line = 1'b0;
