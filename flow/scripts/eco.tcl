@@ -643,6 +643,9 @@ if {"vt" in $moves} {
   }
 }
 
+# Pins still over the slew limit on the extracted wires, split below
+set split_pins [expr {"design" in $moves ? [slew_violators] : {}}]
+
 # Repair on the extracted parasitics
 # Unchanged cells stay locked while the new and resized ones are legalized.
 # Every cell is recorded with its status, fixed ones too (the tree's, the
@@ -704,6 +707,47 @@ if {"timing" in $moves} {
     }
     puts [format "eco: hold round %d, %d delay cells in all, hold %.1f ps" $round $mended \
       [expr {1e12 * [sta::worst_slack_cmd min]}]]
+  }
+}
+# Split the net of each pin that was over the slew limit on the extracted wires
+# repair_design sees the ECO's nets through the incremental route's estimates,
+# or through wire load models where it has none: on tb21 it reported "no
+# estimated parasitics", repaired 3 nets with no new cell, and wire5912/A
+# stayed at 329.6 ps against 320 ps, at the end of 137 um of M3 in the east
+# channel from a BUFx16f. A buffer halfway between the net's driver and the
+# pin halves the wire that each stage drives; the buffer is legalized below,
+# and both nets are routed with the touched ones.
+set split 0
+if {[llength $split_pins]} {
+  # As strong as the spine's repeaters, unless the settings name another
+  set split_name [expr {[info exists eco_split_buffer] ? $eco_split_buffer : "BUFx16f_ASAP7_75t_SL"}]
+  set split_master [[ord::get_db] findMaster $split_name]
+  if {$split_master eq "NULL"} {
+    error "eco: split buffer $split_name not found"
+  }
+  foreach name $split_pins {
+    set load [sta::sta_to_db_pin [lindex [get_pins $name] 0]]
+    set net [$load getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      error "eco: slew pin $name has no signal driver to split from"
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set cell [odb::dbInst_create $block $split_master "eco_split_$split"]
+    set output [odb::dbNet_create $block "eco_split_net_$split"]
+    $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    $load disconnect
+    $load connect $output
+    $net setDoNotTouch $held
+    puts [format "eco: split %s, %s at (%.1f, %.1f) um" $name [$split_master getName] \
+      [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+    incr split
   }
 }
 foreach inst [$block getInsts] {

@@ -1,0 +1,52 @@
+Revision B partition rebuilt for the mended top (pb4)
+=====================================================
+
+Run pb4 hardens revision B's partition again, because pb3's databases were
+lost with an earlier machine and revision B's top has to be laid out anew on
+the mended top netlist (``runs/tb21-top-b.rst``). The partition's netlist
+did not change with that mend: revision A's synthesized netlist is the same
+to the byte (``c45d45e6...``, ``build/part/1_synth.v``), and revision B
+takes it as it is. The stages ran as ``make part-b-final part-b-clocks
+part-b-tree-view THREADS=8`` at commit e7864bd from an empty
+``build/part_b``, with revision A's synthesis stamp kept.
+
+Every stage repeats pb2's and pb3's figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - cells
+     - time
+   * - placement (density 0.65)
+     - +3.8 / 0
+     - n/a
+     - 78,320
+     - 11 min
+   * - clock tree and repair
+     - +2.3 / 0
+     - +13.5
+     - 84,330
+     - 5 min
+   * - global route and repair, no congestion marker
+     - +2.3 / 0
+     - +11.8
+     - 86,969
+     - 42 min
+   * - detailed route, 0 markers, on extracted wires
+     - +2.5 / 0
+     - +11.3
+     - 86,969
+     - 65 min
+   * - ECO (``eco: nothing to repair``) and final
+     - +2.5 / 0
+     - +11.3
+     - 86,969
+     - 5 min
+
+Detailed route ran at 8 threads with a peak of 36.7 GB; a sign-off run of
+the top's bench, mutants and gate-level simulation ran beside the global
+route. The final netlist's hash is ``349cf6ec...``
+(``build/part_b/6_final.v``).
