@@ -7,11 +7,11 @@ netlist, the one that revision A's t20 holds (``e28cf659...``,
 ``runs/carrier-point.rst``). Revision B's earlier top, tb20, held the
 netlist from before that change, and its databases were lost with an
 earlier machine. The partition is pb4 (``runs/pb4-partition-b.rst``).
-The stages ran as ``make top-b-final THREADS=8 ABSTRACT_SOURCE=6_final`` at
-commit 9455e33's parent scripts (commit e7864bd for every stage before the
-ECO) from an empty ``build/top_b``, with placement on pb4's tree-stage view
+The stages ran as ``make top-b-final THREADS=8 ABSTRACT_SOURCE=6_final``
+with the flow scripts of commit e7864bd from an empty ``build/top_b``, with placement on pb4's tree-stage view
 and every later stage on pb4's final views and GDS. The ECO and final stages
-ran again at the commit of this record with the net split below, as ``make
+ran again with the net split below (``flow/scripts/eco.tcl`` of commit
+d63e985), as ``make
 top-b-final THREADS=8 ABSTRACT_SOURCE=6_final -o part-b-final -o
 part-b-clocks -o part-b-eco``: the ``-o`` options keep make from redoing
 pb4's ECO, whose stamp holds ``eco.tcl`` before the split and which found
@@ -97,7 +97,7 @@ y = 128 um) whose input net comes 137 um down the east channel on M3 from
 ``wire10133`` (BUFx16f, SLVT already); its neighbours in the channel took
 M5. The ECO's ``repair_design`` ran without estimated parasitics for the
 incremental route (``EST-0027 no estimated parasitics. Using wire load
-models``), counted 3 nets and added no cell. From the commit of this record
+models``), counted 3 nets and added no cell. From commit d63e985
 ``flow/scripts/eco.tcl`` takes the pins still over the slew limit on the
 extracted wires and puts a buffer halfway between each one's driver and the
 pin; the buffer is legalized with the other new cells and both nets are

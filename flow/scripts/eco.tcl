@@ -646,6 +646,24 @@ if {"vt" in $moves} {
 # Pins still over the slew limit on the extracted wires, split below
 set split_pins [expr {"design" in $moves ? [slew_violators] : {}}]
 
+# Put a buffer of the given master before one load pin, at (x, y) to be
+# legalized; the pin's net keeps its hold from repair
+proc insert_before_load {master cell_name net_name load x y} {
+  global block
+  set net [$load getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set cell [odb::dbInst_create $block $master $cell_name]
+  set output [odb::dbNet_create $block $net_name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $load disconnect
+  $load connect $output
+  $net setDoNotTouch $held
+}
+
 # Repair on the extracted parasitics
 # Unchanged cells stay locked while the new and resized ones are legalized.
 # Every cell is recorded with its status, fixed ones too (the tree's, the
@@ -690,19 +708,8 @@ if {"timing" in $moves} {
         continue
       }
       set load [sta::sta_to_db_pin $pin]
-      set net [$load getNet]
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
       lassign [[$load getInst] getLocation] x y
-      set cell [odb::dbInst_create $block $hold_master "eco_hold_$mended"]
-      set output [odb::dbNet_create $block "eco_hold_net_$mended"]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      [$cell findITerm A] connect $net
-      [$cell findITerm Y] connect $output
-      $load disconnect
-      $load connect $output
-      $net setDoNotTouch $held
+      insert_before_load $hold_master "eco_hold_$mended" "eco_hold_net_$mended" $load $x $y
       incr mended
     }
     puts [format "eco: hold round %d, %d delay cells in all, hold %.1f ps" $round $mended \
@@ -734,17 +741,8 @@ if {[llength $split_pins]} {
     }
     lassign [[$driver getInst] getLocation] x0 y0
     lassign [[$load getInst] getLocation] x1 y1
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    set cell [odb::dbInst_create $block $split_master "eco_split_$split"]
-    set output [odb::dbNet_create $block "eco_split_net_$split"]
-    $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output
-    $load disconnect
-    $load connect $output
-    $net setDoNotTouch $held
+    insert_before_load $split_master "eco_split_$split" "eco_split_net_$split" $load \
+      [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
     puts [format "eco: split %s, %s at (%.1f, %.1f) um" $name [$split_master getName] \
       [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
     incr split
