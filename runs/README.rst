@@ -1472,6 +1472,106 @@ that decided something follows the table.
      - 0 router markers
      - 32,121
      - n/a
+   * - pb4
+     - partition, revision B, revision A's netlist (c45d45e6...) rebuilt with ``make`` for the mended top
+     - placement and repair (density 0.65)
+     - +3.8
+     - 0
+     - n/a
+     - not run
+     - not run
+     - 78,320
+     - n/a
+   * - pb4
+     - partition, revision B
+     - clock tree and repair
+     - +2.3
+     - 0
+     - +13.5 ps
+     - not run
+     - not run
+     - 84,330
+     - n/a
+   * - pb4
+     - partition, revision B
+     - global route and repair
+     - +2.3
+     - 0
+     - +11.8 ps
+     - 0
+     - not run
+     - 86,969
+     - n/a
+   * - pb4
+     - partition, revision B
+     - detailed route
+     - +2.5
+     - 0
+     - +11.3 ps
+     - n/a
+     - 0 router markers
+     - 86,969
+     - n/a
+   * - pb4
+     - partition, revision B
+     - ECO (nothing to repair) and final
+     - +2.5
+     - 0
+     - +11.3 ps
+     - n/a
+     - 0 router markers
+     - 86,969
+     - n/a
+   * - tb21
+     - revision B top, netlist of commit ec35aea (carrier point mended), on pb4's views
+     - placement (2048 x 1024 bins)
+     - -13.9
+     - -19
+     - n/a
+     - not run
+     - not run
+     - 26,185
+     - n/a
+   * - tb21
+     - revision B top
+     - clock tree and repair
+     - -46.0
+     - -51
+     - +9.1 ps
+     - not run
+     - not run
+     - 31,386
+     - n/a
+   * - tb21
+     - revision B top
+     - global route and repair
+     - -1.4
+     - -3
+     - +6.4 ps
+     - 0
+     - not run
+     - 31,774
+     - n/a
+   * - tb21
+     - revision B top
+     - detailed route
+     - -11.8
+     - -166
+     - -10.4 ps
+     - n/a
+     - 0 router markers
+     - 31,774
+     - n/a
+   * - tb21
+     - revision B top
+     - ECO (242 cells to SLVT, one net split for slew) and final
+     - +2.2
+     - 0
+     - +3.0 ps
+     - n/a
+     - 0 router markers
+     - 31,775
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and
@@ -1612,3 +1712,13 @@ routing.
        THREADS=8 ABSTRACT_SOURCE=6_final`` at commit ead6dee on p13's views
        (placement on the tree-stage view), then the ECO and final stages
        again at commit e6af0c3 with ``-o part-final -o part-clocks``
+   * - pb4
+     - revision A's partition netlist (c45d45e6...); ``make part-b-final
+       part-b-clocks part-b-tree-view THREADS=8`` at commit e7864bd from an
+       empty build folder
+   * - tb21
+     - the top netlist of commit ec35aea (e28cf659...); ``make top-b-final
+       THREADS=8 ABSTRACT_SOURCE=6_final`` with the scripts of commit e7864bd
+       on pb4's views (placement on the tree-stage view), then the ECO and
+       final stages again with eco.tcl of commit d63e985, with ``-o
+       part-b-final -o part-b-clocks -o part-b-eco``

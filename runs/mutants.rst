@@ -31,7 +31,7 @@ commit f3f346d, where 24, 101 and 107 stood; the later draw numbers them
        expected)
    * - top 15 (commit c13e9d1)
      - the test enable of a partition's clock gate stuck at 0
-     - no port shows it at the RTL (below)
+     - no port shows it at the RTL; the layout's scan shift does (below)
    * - top 95 (94 at commit c13e9d1)
      - ``disp_mul`` ``sum_valid`` stuck at 1
      - the extra valid re-packs held values into slots of the packing word,
@@ -65,6 +65,10 @@ every edge; ``signoff --only bench,mutants`` then caught mutant 15 (30 of
 where the bench reaches inside the design: tb/froct_tb_gates.svh:40 bind
 ICGx1_ASAP7_75t_R``, seen in revision B's partition run at commit 90f8104),
 so the phase was taken out again, and the bench is that of commit 17da8bd.
-Mutant 15 stays listed as a survivor. The chains' own test, ``make
-scan-shift``, shifts through every partition chain of the layout with
-``scan_en`` high; it was not run on a netlist with this mutant.
+Mutant 15 stays listed as a survivor of the sign-off's draw. The chains'
+own test shows it on the layout: ``tools/scan_shift/scan_shift.py --level
+part`` (the partition half of ``make scan-shift``) on p13's final netlist
+with one edit, the engine gate's ``SE`` tied to ``1'b0``
+(``u_cg_engine/u_icg``), failed all 8 partition chains (488 to 542
+mismatches each, first at shift cycle 1,020 to 1,026, the engine's
+registers holding wrong bits), where the unedited netlist passes.

@@ -50,3 +50,29 @@ Detailed route ran at 8 threads with a peak of 36.7 GB; a sign-off run of
 the top's bench, mutants and gate-level simulation ran beside the global
 route. The final netlist's hash is ``349cf6ec...``
 (``build/part_b/6_final.v``).
+
+Sign-off
+--------
+
+``signoff run signoff/froct_part_b.toml -j 6 --record`` (signoff 1.6d, about
+an hour, beside tb21's stages and then tb21's sign-off) at commit 9455e33
+ends with::
+
+    SIGNOFF OPEN froct_part_b (not signed off): 27 passed; open: frozen; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+Every check but ``frozen`` passes: setup +2.5 ps at SS
+(``u_wm_ctrl/bank_enable[6]`` to the working memory's clock gate), hold
++10.7 ps, port skew 25.8 ps at SS against 44.4 ps, clock slew 39.7 ps at TT,
+IR drop 0.43% on VDD and 0.49% on VSS, DRC (258 rules) and LVS clean, power
+92.75 mW on the workload at TT. ``frozen``'s logic item counts the 8,169
+registers that the layout swaps for scan flops as changed, the same count as
+on pb3; it is the ``tool:`` row ``froct_part_b:frozen:logic`` of
+``signoff/pending``, and the run's ``equiv`` proves pb4's final netlist equal
+to revision A's synthesized one (6 of 6 items). The run's figures equal
+pb3's in ``runs/signoff.csv``.
+
+Two earlier whole runs were stopped: the one at commit db77b66 after
+``gatesim`` had failed the bench's new shift phase, and the one at commit
+90f8104 after ``design`` had failed the same bench, which bound a check
+inside the design (``runs/mutants.rst``). The bench of commit 17da8bd was
+restored before this run.

@@ -534,3 +534,29 @@ figures equal those of t20's first ECO, whose trims were the same::
     check top_fast: ok, clock port to registers 520.0 to 594.7 ps (mean 552.3 ps), skew 74.7 ps, at most 88.9 ps
     check partitions_fast: ok, clock pins at 236.0 to 244.9 ps, partitions' register means -6.7 to 2.2 ps off the top's (worst u_part4), at most 10.0 ps either way
     check block_fast: ok, insertion 520.0 to 594.7 ps over the top and 8 partitions, skew 74.7 ps, at most 88.9 ps
+
+Revision B's top tb21 on pb4
+----------------------------
+
+``make targets PART=build/part_b TOP=build/top_b TARGETS_REV=b
+TARGETS_REFERENCE=build/top/6_final.odb THREADS=2`` on pb4 and tb21, the
+top of revision B laid out anew on the mended netlist after the ECO of
+commit d63e985 (``runs/tb21-top-b.rst``). The floorplans, outline (north row
+547.59 um under 549.76 um, channels 9.984 um), scan chains, SLVT shares
+(partition 19.66%, top 12.35%, whole block 19.34%), the partition's
+insertion (skew 60.6 ps at SS, 53.1 ps at FF) and the top's register spread
+(45.9 ps at SS, 38.3 ps at FF) pass; the partitions' offsets fail, as on
+tb20::
+
+    check partitions_slow: FAIL, clock pins at 338.0 to 344.7 ps, partitions' register means -10.5 to -3.9 ps off the top's (worst u_part6), more than 10.0 ps either way
+    check partitions_fast: FAIL, clock pins at 231.5 to 243.8 ps, partitions' register means 2.4 to 14.6 ps off the top's (worst u_part2), more than 10.0 ps either way
+
+The partitions' register means lie before the top's at SS and after it at
+FF. A common shift of the trunk or of the top's tree that moves both
+corners the same way cannot bring both inside 10 ps: centred at FF
+(+8.5 ps on the top's side) the SS offsets would reach about -18 ps. The
+columns also differ among themselves: u_part2 and u_part6 have their clock
+pins 6.5 ps earlier than the others at SS and 12 ps later at FF. The ECO's
+trunk trim ended 22.9 ps from its targets (330.0 ps at SS, 222.6 ps at FF).
+This was not repaired in this run; the ``targets`` row of
+``signoff/pending`` lists it.
