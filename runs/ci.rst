@@ -171,3 +171,6 @@ in it, beside the partition's placement and tree stages at 8 threads.
 In a clean clone of commit e7864bd with an empty HOME, ``.ci/run`` passed in
 13 minutes 12 seconds (carrier point sweep 135 cases, 0 failed), beside the
 floorplan, placement and tree stages of revision B's partition at 8 threads.
+In a clean clone of commit bde9cf2 with an empty HOME, ``.ci/run`` passed in
+15 minutes 2 seconds, with ``make mutant-proofs`` (195 of 195 verdicts as
+expected) in it, beside revision B's flat timing.

@@ -524,3 +524,23 @@ p13's own worst path), hold at FF by the top's
 The same run on t20's first ECO, whose SDC had been read before the SPEF,
 missed setup at SS by 7.3 ps at ``smp_data[26]``, the path on which that
 database's sign-off failed; it was stopped after the functional mode.
+
+pb4 and tb21, revision B on the mended netlist
+----------------------------------------------
+
+``make flat-timing PART=build/part_b TOP=build/top_b
+FLAT_BUILD=build/flat_b`` (FLAT_JOBS 2) on pb4 and tb21 after the ECO of
+commit d63e985 (``runs/tb21-top-b.rst``)::
+
+    mode   corner  setup_wns   setup_tns  hold_wns   hold_ths  setup_into  hold_into  setup_from  hold_from  unclocked
+    func   slow          1.7         0.0       5.3        0.0         1.7       87.6       105.7       56.8          0
+    func   fast        168.9         0.0       3.0        0.0       296.4       12.9       360.4       12.6          0
+    shift  slow        593.4         0.0       6.8        0.0      5132.9       87.6      4580.0       56.8      45628
+    shift  fast        734.4         0.0       4.8        0.0      5393.8       12.9      5034.1       12.6      45628
+
+Setup and hold are met in both modes at both corners, and the script
+passes. Setup at SS is bound across the boundary, from the top's
+``u_regs.part_ctl_addr[74]`` into ``u_part0/ctl_address[4]`` (+1.7 ps);
+hold at FF at the west input ``smp_data[31]`` into
+``u_smp_in.data_q[31]`` (+3.0 ps). tb20's miss at the west inputs (-31.1 ps)
+is gone.

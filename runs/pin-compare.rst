@@ -216,3 +216,14 @@ at both levels::
     compare_pins: 133 west, east and south pins and 0 north pins compared, differences 0, unclassified pins 0
     compare_pins: 443 west, east and south pins and 74 north pins compared, differences 0, unclassified pins 0
     compare_pins: PASS
+
+t20 and tb21
+------------
+
+``make pin-compare THREADS=1`` on revision A's t20 and p13 and revision B's
+tb21 and pb4, both laid out on the mended top netlist, passes at both
+levels::
+
+    compare_pins: 133 west, east and south pins and 0 north pins compared, differences 0, unclassified pins 0
+    compare_pins: 443 west, east and south pins and 74 north pins compared, differences 0, unclassified pins 0
+    compare_pins: PASS

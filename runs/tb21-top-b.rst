@@ -109,3 +109,24 @@ pin over the limit, so the split does nothing there.
 
 The final layout is ``doc/images/froct_b_tb21_final.png`` (the spine in
 ``doc/images/froct_b_tb21_final_spine.png``).
+
+Own checks on pb4 and tb21
+--------------------------
+
+``make flat-timing`` meets setup and hold in both modes at both corners
+(setup +1.7 ps at SS into ``u_part0``, hold +3.0 ps at FF at
+``smp_data[31]``; ``runs/flat-timing.rst``). ``make scan-shift`` passes
+through all 80 chains (``runs/scan-shift.rst``). ``make targets`` fails only
+the partitions' clock offset, -10.5 to -3.9 ps at SS and +2.4 to +14.6 ps
+at FF against 10 ps (``runs/targets.rst``).
+
+Sign-off
+--------
+
+The first ``signoff run signoff/froct_b.toml -j 9 --record``, started at
+commit 2bd03a7 beside pb4's sign-off run at 6 jobs, was killed by the
+kernel for memory seven minutes in (its Python process held 14 GB, with
+two Yosys runs of 2.3 GB and pb4's run beside it), after ``lock``,
+``size``, ``structure``, ``design``, ``equiv``, ``bench`` and ``coverage``
+had passed and ``frozen`` had stayed open on its ``tool:`` row (5,076
+changes). It ran again alone at 14 jobs from commit bde9cf2's tree.
