@@ -105,7 +105,12 @@ routed with the touched ones. On tb21 it added ``eco_split_0``, the ECO's
 route took 10 minutes to 0 markers, and a session on the final database
 with its extracted wires at SS and FF (``report_check_types -max_slew
 -max_capacitance -violators``) lists no pin. Revision A's ECO (t20) had no
-pin over the limit, so the split does nothing there.
+pin over the limit, so the split does nothing there. Commit 2bd03a7 puts
+the split's and the hold cells' insertion into one procedure; its
+``eco.tcl``, run alone at 2 threads on a copy of tb21's routed database,
+printed the same trims, swaps and split as above (``eco: split
+wire5912/A, BUFx16f_ASAP7_75t_SL at (860.9, 196.3) um``, ``eco: 1 nets
+unrouted``); its route stage was not run on that copy.
 
 The final layout is ``doc/images/froct_b_tb21_final.png`` (the spine in
 ``doc/images/froct_b_tb21_final_spine.png``).
