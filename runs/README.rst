@@ -1572,6 +1572,26 @@ that decided something follows the table.
      - 0 router markers
      - 31,775
      - n/a
+   * - pb4
+     - partition, revision B, ``signoff run``: SIGNOFF OPEN (frozen tool row)
+     - sign-off
+     - +2.5
+     - 0
+     - +10.7 ps
+     - n/a
+     - 0 router markers
+     - 86,969
+     - n/a
+   * - tb21
+     - revision B top on pb4, ``signoff run``: SIGNOFF OPEN (frozen tool row, levels)
+     - sign-off
+     - +3.1
+     - 0
+     - +3.0 ps
+     - n/a
+     - 0 router markers
+     - 31,775
+     - n/a
 
 "not run" means that the stage that measures the figure has not been
 reached. Hold, overflow and DRC are measured after the clock tree and

@@ -135,3 +135,27 @@ two Yosys runs of 2.3 GB and pb4's run beside it), after ``lock``,
 ``size``, ``structure``, ``design``, ``equiv``, ``bench`` and ``coverage``
 had passed and ``frozen`` had stayed open on its ``tool:`` row (5,076
 changes). It ran again alone at 14 jobs from commit bde9cf2's tree.
+The second run, ``signoff run signoff/froct_b.toml -j 14 --record``
+(signoff 1.6d, 1 h 44 min, with pb4's report of commit 9455e33's run),
+ends with::
+
+    SIGNOFF OPEN froct_b (not signed off): 28 passed; open: frozen, levels; not applicable: antenna, rebuilt, faults, record
+
+Every other check passes::
+
+    PASS  slack        setup/func/SS 0.003106 ns, smp_data[28] to u_smp_in.data_q[28]
+                       hold/func/FF 0.003041 ns, smp_data[31] to u_smp_in.data_q[31]
+    PASS  clocks       port_skew/func/SS/clk 0.020018 ns (at most 0.04444), 0 of 293 port registers over
+                       slew/func/TT 52.812 ps (at most 60); tb20: 69.7 ps on 4 pins
+    PASS  electrical   slew/func/SS 0 pins over; worst wire5943/A 0.3124 ns (at most 0.32)
+    PASS  ir           drop/VDD 1.5296 %, drop/VSS 1.5957 % (at most 2)
+    PASS  drc          258 rules; lvs 0 shorts, 0 of 32265 nets open
+    PASS  power        763.7 mW on the workload at TT
+
+``frozen`` stays open on its ``tool:`` row (5,076 changes, the scan flops
+that the layout swaps in), and ``levels`` is open because pb4's report
+says OPEN, on the same kind of row at the partition's level. Revision B is
+therefore not signed off: its two open items are the ``tool:`` rows of
+``signoff/pending``, which no layout change can close. The figures are in
+``runs/signoff.csv``.
+
