@@ -174,3 +174,5 @@ floorplan, placement and tree stages of revision B's partition at 8 threads.
 In a clean clone of commit bde9cf2 with an empty HOME, ``.ci/run`` passed in
 15 minutes 2 seconds, with ``make mutant-proofs`` (195 of 195 verdicts as
 expected) in it, beside revision B's flat timing.
+In a clean clone of commit 36d5ccf with an empty HOME, ``.ci/run`` passed in
+20 minutes 52 seconds, with nothing else running.
